@@ -1,0 +1,30 @@
+{
+  "top": "yvec_top",
+  "files": ["rtl/common/*.sv", "rtl/engine/*.sv", "rtl/top/*.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "clk_ring", "period_ns": 40, "target_ns": 40},
+    {"port": "clk_ft", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "rst_ring_n", "active": "low", "sync": false},
+    {"port": "rst_ft_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "yvec_tb",
+    "files": ["tb/yvec_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/yvec_model.py",
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "Makefile", "sdc": ["constraints/yvec_top_func.sdc"]},
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

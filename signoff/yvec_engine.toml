@@ -1,0 +1,2 @@
+include = "signoff/yvec_engine.limits.toml"
+design = "designs/yvec_engine.json"

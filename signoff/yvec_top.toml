@@ -1,0 +1,2 @@
+include = "signoff/yvec_top.limits.toml"
+design = "designs/yvec_top.json"
