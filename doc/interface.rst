@@ -40,8 +40,10 @@ clock gates. In functional mode both are low.
 
 The engines do not see ``rst_core_n`` directly. The top passes them a copy of
 the core reset that is asserted and released synchronously to ``clk_core``,
-two to three cycles after the pin, because the engines' SRAM address and
-control registers must only change on a clock edge. An asynchronous assertion
+two edges after the synchronized core reset asserts and two edges after it
+releases (four edges after the pin rises), because the engines' SRAM address
+and control registers must only change on a clock edge. The engines keep
+``vec_in_ready`` and ``vec_out_valid`` low while their reset is asserted. An asynchronous assertion
 could move the SRAM pins inside the macro's setup and hold window and damage
 taps that survive the reset.
 
@@ -219,8 +221,9 @@ bands follows completion and is free.
      - 32 (8 victims times ``ceil(28/LANES)`` words at ``LANES`` = 7)
    * - Issue cycles per vector while taps load
      - at most 33
-   * - Latency, accepting edge at ``s_axis`` to the edge where the result's
-       ``m_axis_tvalid`` is first high, without contention
+   * - Latency, in ``clk_core`` edges from the edge that accepts the vector at
+       ``s_axis`` to the edge that sets the result's ``m_axis_tvalid``, without
+       contention
      - 45 cycles by design, at most 49
    * - Sample period of the line DSP
      - 34 cycles
@@ -419,10 +422,16 @@ bits 2:0 pending set. Otherwise it is zero.
 
 The longest time from queueing a command (the reply word leaving the node) to
 its outcome reading ``DONE`` is 3.2 us (80 ``clk_ring`` cycles) with four
-commands queued. A command needs at most about 12 ring cycles of handshake and
-synchronizers and 45 core cycles to reach the engine, wait for a free slot,
-access the SRAM and return, which is 19 ring cycles, and the handshake returns
-to idle in at most 8 more.
+commands queued. A command at the head of the queue takes at most 14 ring
+cycles: one to raise the request, up to three for each synchronizer, about 45
+core cycles (8.5 ring cycles) to reach the engine, wait for a free slot, access
+the SRAM and return, and three more for the handshake to return to idle. The
+fourth of four queued commands therefore reads ``DONE`` within about 55 ring
+cycles, which leaves margin against the 80.
+
+``SEQ`` in a reply other than ``QUEUED`` holds the next sequence number. A
+retired entry reads with ``DONE`` and ``WAITING`` low. The ``LINE`` and
+``ADDR`` fields share bit 7 because no op uses both.
 
 Band engine ports
 -----------------
