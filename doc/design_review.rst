@@ -1,0 +1,186 @@
+Yeoville-VEC design review
+==========================
+
+The plan was reviewed against the requirements before design work started, by
+working concrete cases through it and recomputing its budgets. Only faults shown
+with a failing case were recorded. A second review of the fixed plan added S1 to
+S5. Each finding led to a change of the plan, and no requirement was eased. A
+later change of the architecture gets the same review and adds its rows here.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The history shifted under the last victim. Vector n starts at edge 3 and
+       issues its slots in cycles 3 to 34, and slot (victim 7, lag 3) reaches
+       the line-and-lag select in cycle 36. Vector n+1 shifts the history at
+       edge 35 at the fastest rate, or 37 at the 34-cycle rate, so victim 7
+       takes samples one lag off and the wrong own sample.
+     - high
+     - The select is made in the issue cycle, and the selected samples and the
+       own sample travel beside the SRAM access. Holding the shift instead
+       would cost 39 cycles a vector.
+     - ``test=backtoback``
+   * - R2
+     - A ring frame could not carry the outcome of a tap access. A word spends
+       40 ns in the node, but a tap read takes 125 to 420 ns through the
+       synchronizers, the tap bus, the wait for a free slot and the SRAM, so
+       read data, refusals and lost writes had no way back.
+     - high
+     - The node answers in place only with what the ring side knows. Outcomes
+       and read data come later in an outcome entry with the command's sequence
+       number (see S3).
+     - ``test=taps``
+   * - R3
+     - The live set had two owners. After a core reset alone the engines hold
+       set 0 while the node still holds set 5, so writes to set 0 are accepted
+       while it is live. A ring reset alone is the mirror case.
+     - high
+     - The engine owns the live and pending sets and refuses a write when it
+       executes. A core reset clears the pending switch and sets
+       ``CORE_RESET_FLAG`` on the ring side (see S2 for the live set).
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R4
+     - The crossing did not survive a reset of one side. A ring reset 10 ns
+       after a request rose clears the command register while the core's first
+       synchronizer stage holds 1, and the core executes an all-zero command. A
+       core reset seen through a plain synchronizer lets the node answer
+       ``QUEUED`` for up to 80 ns.
+     - medium
+     - The command and outcome data registers have no reset, so a command can
+       be dropped but not changed. ``rst_core_n`` sets ``CORE_RESET_FLAG``
+       asynchronously, and the queue is flushed when it rises.
+     - ``test=core_reset``, ``test=ring_reset``
+   * - R5
+     - A ring reset in mid-frame turned a data word into a header. With only
+       ``valid`` and ``data``, the first word after the release is taken as a
+       header whose hop count is tap data, so a random command runs here or
+       further down the ring.
+     - medium
+     - Ports ``ring_in_sof`` and ``ring_out_sof`` mark the first word of a
+       frame. After a ring reset the node waits for one (see S5).
+     - ``test=ring_reset``, ``test=frames``
+   * - R6
+     - ``LANES`` at 5 or 6 did not fit the memory map. A set needs 48 or 40
+       words, so eight sets need 384 or 320 of 256 words. ``tap[1:0]`` cannot
+       count 6 or 5 words, and a word mixes lags.
+     - medium
+     - Each lane takes its line and lag from the tap numbering. At 5 or 6 lanes
+       a set is 64 words and four sets exist. The RTL elaborates and
+       synthesizes at 5, 6 and 7.
+     - synthesis at ``LANES`` 5, 6 and 7 (run record)
+   * - R7
+     - Output backpressure lost results. With ``m_axis_tready`` low for 80
+       cycles and input at the sample rate, an engine finishes vector n+1 while
+       its one-vector output register still holds vector n.
+     - medium
+     - An engine starts a vector only when its output buffer has room for the
+       result, counting the vectors in its pipeline.
+     - ``test=stalls``
+   * - R8
+     - A switch could overtake posted writes. Four writes to set 3 are queued
+       and the switch request crosses on its own path. Set 3 goes live first,
+       and the writes, already reported as accepted, are refused.
+     - medium
+     - Switch requests travel in the same in-order queue as tap accesses.
+     - ``test=taps``
+   * - R9
+     - ``s_axis_tready`` could not depend on the band. A flip-flop cannot know
+       the ``s_axis_tid`` offered in the same cycle, and a combinational path
+       from ``s_axis_tid`` to the spine and back leaves 0.875 ns for 1.6 mm of
+       wire.
+     - low
+     - ``s_axis_tready`` means only that the skid buffer has room. The
+       resulting head-of-line blocking is specified.
+     - ``test=hol``
+   * - R10
+     - Bands can switch one symbol apart. Band 0's first vector of a symbol
+       arrives before the switch request reaches its engine and bands 1 to 3
+       arrive after it, so band 0 switches a symbol later.
+     - low
+     - Specified per band. Each engine switches at its own band's next symbol
+       start, and ``ENGINE_STATUS`` gives each band's live set.
+     - ``test=taps``
+   * - R11
+     - The top's IR-drop figure could not fail. Fed on every point of its
+       TopMetal2 straps, the top shows no drop along them, whatever their width
+       and pitch.
+     - low
+     - The top is fed at the die-edge ends of its TopMetal2 straps and the
+       engine at the TopMetal2 crossings over its TopMetal1 pins, through
+       ``power.sources``.
+     - ``signoff`` ir check at both levels with ``power.sources``
+   * - S1
+     - An asynchronous core reset can corrupt the tap SRAMs, whose contents must
+       survive it. The issue counter, the live set and the write control clear
+       in mid-cycle, and the SRAM pins change inside the macro's setup and hold
+       window. Static timing does not check the data paths that an
+       asynchronous assertion starts, and an RTL memory model keeps its
+       contents, so simulation cannot see it.
+     - high
+     - The engines get a core reset that is asserted and released synchronously
+       to ``clk_core``.
+     - Structure of the engine reset (a synchronizer, and no asynchronous path
+       from ``rst_core_n`` to any engine register), checked at sign-off by the
+       crossings check and by timing the reset as an ordinary synchronous path.
+       ``test=core_reset`` (taps loaded before a core reset survive it).
+   * - S2
+     - A core reset made set 0 live, even when it was half loaded or never
+       written, with random SRAM contents after power-up.
+     - high
+     - After a core reset no set is live. Taps read as zero with unchanged
+       timing until the first switch, and every set that is not pending can be
+       written.
+     - ``test=core_reset``
+   * - S3
+     - A single status register lost the outcomes of queued commands. The
+       outcome of a second command overwrote the first before the processor
+       read it.
+     - medium
+     - One outcome entry per outstanding command, held until it is retired.
+       Unretired entries count as occupancy, and a command that finds its entry
+       in use is refused as ``BUSY``.
+     - ``test=taps``
+   * - S4
+     - A reset of the core alone could execute a command again. The ring side
+       still holds its request high after the core has acknowledged, and the
+       core, coming out of reset, sees a new request.
+     - medium
+     - After a reset of either side, each side stays closed until it has seen
+       the other side's handshake signal low through its synchronizer.
+     - ``test=core_reset``
+   * - S5
+     - After a ring reset, the forwarded tail of a frame could be taken as a
+       frame further down the ring.
+     - medium
+     - After a ring reset the node drops every word until one with ``sof``. An
+       unfinished frame is dropped without execution when a new ``sof``
+       arrives.
+     - ``test=ring_reset``, ``test=frames``
+
+Found sound
+-----------
+
+The same reviews recomputed these budgets and found no failing case. The figures
+are derived in "Yeoville-VEC specification", section Sizes and margins.
+
+- The accumulator width holds the largest possible sum.
+- The memory holds eight sets at 7 lanes.
+- An engine's 32 or 33 cycles per vector fit the 34-cycle sample period.
+- The latency stays within 49 cycles.
+- The SRAM read path has positive slack at the slow corner.
+- The engine area at 54% utilization matches the floorplan.
+- The channels, the spine and the engine edge have the tracks and pin places
+  they need.
+- The port budgets leave room for the paths inside the block.
+- The feed-through's path along the spine fits its 10 ns period.
+- The scan chains stay within 600 flip-flops.

@@ -1,0 +1,712 @@
+Yeoville-VEC specification
+==========================
+
+Yeoville-VEC is the downstream vectoring precoder of a distribution-point unit
+for eight VDSL2 lines. The line DSP splits each line into four real sub-bands
+at 3.9 Msps and sends one vector of eight 16-bit samples per band and sample
+period. The block adds to each victim line the four-tap FIR filters of its seven
+disturbers and returns the vector on a matching stream. The vectoring processor
+loads the taps over a daisy-chained register ring on a separate clock. The block
+also carries the line DSP's 160-bit upstream bus from its south edge to its
+north edge.
+
+The block is built on IHP SG13G2 with the kit's 256 x 48 single-port SRAMs, and
+its datapath runs at 133 MHz. The ports, the registers, the ring protocol, the
+precoding arithmetic and the effect of each reset are specified in
+"Yeoville-VEC interface" and are not repeated here.
+
+Levels and names
+----------------
+
+We harden the band engine once and place it four times under a top level that
+holds everything else. Engine ``e`` serves band ``e`` (``s_axis_tid`` = ``e``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Contents (estimate)
+   * - band engine, hard macro
+     - ``yvec_engine``
+     - ``u_engine0`` (north-east), ``u_engine1`` (north-west),
+       ``u_engine2`` (south-east), ``u_engine3`` (south-west)
+     - 17,000 cells and two ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+       (``u_tap_ram.u_ram_a``, ``u_tap_ram.u_ram_b``)
+   * - top
+     - ``yvec_top``
+     - one
+     - 12,000 cells of its own, including the ring node ``u_ring_node``
+
+Each level has a sign-off configuration named after its module. The modes
+are ``func`` and ``shift``. The number of multiplier lanes per engine is the
+parameter ``LANES``, planned at 7. The RTL must elaborate and synthesize at 5, 6
+and 7.
+
+Data flow
+---------
+
+A beat accepted on ``s_axis`` enters a two-entry skid buffer and then a
+distribution register, which offers it on a broadcast bus with one valid per
+engine. Each engine holds one waiting vector while it computes the current one.
+The output merge takes finished vectors from the engines round-robin into a skid
+buffer in front of ``m_axis``. The ring node at the north end of the spine
+serves the processor and drives a registered tap bus down the spine to the four
+engines. The feed-through is two register stages on ``clk_ft``, one next to the
+south pins and one next to the north pins.
+
+Band engine pipeline
+--------------------
+
+The table follows one issue slot at ``LANES`` = 7. A vector has 32 slots, one
+per victim and word, and the last slot sets the latency.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+     - Registers at the end of the stage
+   * - Holding register, vector start
+     - 1
+     - holding register (129 bits). At vector start the history (four vectors,
+       512 bits) shifts in the held vector.
+   * - Issue
+     - 32
+     - slot counter, SRAM pin registers (address, enables, write data, mask),
+       seven selected samples and the victim's own sample
+   * - SRAM access
+     - 1
+     - inside the macro
+   * - Tap capture
+     - 1
+     - 84 tap bits at the macro pins, with the samples aligned beside them
+   * - Multiply
+     - 2
+     - two partial products per lane, then the 28-bit product
+   * - Adder tree
+     - 1
+     - 31-bit word sum
+   * - Accumulate
+     - 1
+     - 33-bit total, seeded with the own sample times 2^11 plus 2^10
+   * - Finish
+     - 1
+     - shift, saturation and store into the result vector
+   * - Output buffer
+     - 1
+     - head entry of the two-entry output buffer on ``vec_out_*``
+
+Notes on the pipeline:
+
+- The line-and-lag select is made in the issue cycle. The selected samples and
+  the own sample then travel beside the SRAM access, because the next vector
+  start shifts the history while the last victim is still in the pipeline.
+  Nothing reads the history after the issue cycle.
+- An engine starts a vector only when its output buffer has room for the
+  result, counting the vectors still in its pipeline. Backpressure on
+  ``m_axis_tready`` therefore fills the output buffers, the holding registers and
+  the skid buffer in turn, and no result is lost.
+- A tap command is served in a cycle without issue. A waiting command holds the
+  next vector start back by one cycle and never interrupts an issue window, so a
+  vector takes at most 33 cycles while taps load.
+- While no set is live, and on the padding positions at 5 or 6 lanes, the lanes
+  treat the tap as zero with unchanged timing.
+
+Tap memory
+----------
+
+RAM A holds lanes 0 to 3 and RAM B lanes 4 and up, 12 bits per lane. Both macros
+share one address. A tap write is one masked write (``A_BM`` selects the lane),
+so no read-modify-write is needed. RAM B bits above its last lane are written as
+zero. The BIST port is tied off with ``A_BIST_EN`` low, and ``A_DLY`` is high.
+The map at each accepted lane count follows from the tap numbering in
+"Yeoville-VEC interface", section Tap memory and tap sets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Words per victim
+     - Set size
+     - Sets
+     - Word address
+     - RAM B lanes
+     - Padding positions per victim
+   * - 7
+     - 4
+     - 32 words
+     - 8
+     - ``{set[2:0], victim[2:0], lag[1:0]}``
+     - 4 to 6 (bits 35:0)
+     - none
+   * - 6
+     - 5
+     - 64 words, 40 used
+     - 4
+     - ``{set[1:0], victim[2:0], word[2:0]}``
+     - 4 and 5 (bits 23:0)
+     - 2
+   * - 5
+     - 6
+     - 64 words, 48 used
+     - 4
+     - ``{set[1:0], victim[2:0], word[2:0]}``
+     - 4 (bits 11:0)
+     - 2
+
+At each lane count the sets fill the 256 words of the macro. One set is
+live, one can be loading and one pending, and the rest are held ready to switch
+at a symbol boundary. The live and pending sets belong to the engine, in the
+core domain, and a switch request travels in order with the tap accesses.
+
+Ring node
+---------
+
+The ring node has a ring side on ``clk_ring`` and a core side on ``clk_core``.
+
+- Word path. Each ring word passes one register. The node tracks frames by
+  ``ring_in_sof`` and acts on a frame addressed to it when the reply word
+  arrives, computing the reply so that it leaves on the next edge.
+- Queue and outcome table. A command (``TAP_WRITE``, ``TAP_READ``, ``SWITCH``,
+  ``ENGINE_STATUS``) takes sequence number ``s`` and outcome entry ``s mod 4``.
+  The entry holds the command while it waits and executes, then its outcome
+  until the processor retires it. Unretired entries count as occupancy, so at
+  most four commands are outstanding and a fifth is refused as ``BUSY``.
+  Commands go to the core side one at a time in sequence order.
+- Crossing. Commands cross to ``clk_core`` and outcomes back with a four-phase
+  request and acknowledge, each through a two-stage ``yvec_sync``. The command
+  and outcome data registers have no reset and are held stable while their
+  request or acknowledge is high, so a reset of either side can drop a command
+  but never change one.
+- Replay protection. Both incoming handshake synchronizers reset to 1. After a
+  reset of either side, each side stays closed until it has seen the other
+  side's handshake signal low through its synchronizer. A request that the core
+  has already acknowledged is then not executed twice.
+- Core side. The receiver drives the registered tap bus (one ``tap_cmd_valid``
+  per engine and shared fields), waits for the engine's ``tap_rsp_valid`` and
+  returns the result with the acknowledge. ``ENGINE_STATUS`` is answered from
+  the registered ``ctl_*`` pins of the addressed engine.
+- Core reset flag. ``rst_core_n`` enters the ring domain through a
+  ``yvec_reset_sync`` on ``clk_ring`` and sets ``CORE_RESET_FLAG``
+  asynchronously, so commands are refused from the moment the pin falls. When
+  the flag rises every waiting entry ends with ``CORE_RESET``. A ring reset sets
+  the flag too, and only a ring write clears it.
+- Frame recovery. After a ring reset the node drops every word until one with
+  ``sof``. An unfinished frame is dropped without execution when a new ``sof``
+  arrives.
+
+Clocks and resets
+-----------------
+
+The three clocks (``clk_core``, ``clk_ring``, ``clk_ft``) are asynchronous to
+each other. Their periods are given in "Yeoville-VEC interface", section Clocks
+and resets. Timing is signed off in two modes at the slow corner (1.08 V, 125 C)
+and the fast corner (1.32 V, -40 C), with 5% OCV derates early and late on
+cells and nets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``, ``test_mode``
+     - Clock periods
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``func``
+     - 0, 0
+     - 7.5, 40 and 10 ns
+     - 0.225, 1.2 and 0.3 ns (3% of each period)
+     - 50 ps
+   * - ``shift``
+     - 1, 1
+     - 40 ns for all clocks
+     - 1.2 ns
+     - 50 ps
+
+Each signal that enters a domain from outside goes through one of the
+common wrappers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Into
+     - Structure
+   * - ``rst_core_n``, ``rst_ring_n``, ``rst_ft_n``
+     - the pin's domain
+     - ``yvec_reset_sync``, which asserts at once, releases on the second edge
+       and is bypassed by ``test_mode``
+   * - ``rst_core_n`` pin
+     - ``clk_ring``
+     - ``yvec_reset_sync``, read as ``CORE_IN_RESET`` and setting
+       ``CORE_RESET_FLAG``
+   * - command request
+     - ``clk_core``
+     - ``yvec_sync``, reset to 1
+   * - command data
+     - ``clk_core``
+     - held register without reset, used only once the synchronized request is
+       high
+   * - acknowledge
+     - ``clk_ring``
+     - ``yvec_sync``, reset to 1
+   * - outcome data
+     - ``clk_ring``
+     - held register without reset, used only once the synchronized acknowledge
+       is high
+
+Each crossing keeps a maximum delay of one ``clk_core`` period (7.5 ns), with
+the hold check removed. The feed-through domain has no crossing.
+
+Engine reset
+~~~~~~~~~~~~
+
+The input distribution and the output merge take the synchronized core reset,
+so ``s_axis_tready`` falls as soon as the pin does. The engines and the core
+side of the ring node take a second copy that is asserted and released
+synchronously to ``clk_core``. The synchronized core reset passes through a
+further two-stage ``yvec_sync`` whose flops are not reset, and
+``test_mode`` bypasses it so that scan reaches the pin. The copy falls two to
+three edges after the pin and rises two edges after the rest of the core domain.
+The first beat accepted after a core reset reaches its engine after the engine
+has left reset.
+
+The reason is the tap SRAMs, whose contents must survive a core reset. The
+registers that drive the SRAM pins must change only at a clock edge. With an
+asynchronous reset the issue counter, the live set and the write control would
+clear in mid-cycle and could move ``A_ADDR``, ``A_MEN`` or ``A_WEN`` inside the
+macro's setup and hold window. Static timing does not check the data paths that
+an asynchronous assertion starts, and an RTL memory model keeps its contents, so
+neither would show the damage. Inside the engine the SRAM pin registers use the
+copy as a synchronous reset. Other registers may use it as an asynchronous
+clear, which is then timed by recovery and removal checks like any data path.
+The copy fans out to all engine registers, so its tree must settle within the
+engine's share of the period.
+
+Scan
+----
+
+All flip-flops become ``sg13g2_sdfrbpq_1`` before the power grid is built.
+Chains are stitched by location after global placement, and each chain stays in
+one clock domain and holds at most 600 flip-flops (24 us per load at 25 MHz). No
+chain ends on the first stage of a synchronizer, because the port wire would
+load that stage and shorten its time to resolve.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Ports
+   * - engine ``e``, six chains
+     - ``clk_core``
+     - ``scan_in[6e+5:6e]``, ``scan_out[6e+5:6e]``
+   * - top, three chains
+     - ``clk_core``
+     - bits 26:24
+   * - top, one chain
+     - ``clk_ring``
+     - bit 27
+   * - top, one chain
+     - ``clk_ft``
+     - bit 28
+
+The engine has about 2,400 flip-flops by estimate, about 400 per chain. In the
+top the feed-through alone fills 320 of the ``clk_ft`` chain's 600 places.
+
+Floorplan
+---------
+
+::
+
+                    north: ring_*, ft_out_data, clk_ring, rst_ring_n
+          +---------------+---------+---------------+
+          | RAM A         |  ring   |         RAM A |
+          |               |  node   |               |
+          |  u_engine1    |         |  u_engine0    |
+          |  MY           |         |  R0           |
+          | RAM B         |  spine  |         RAM B |
+          +---------------+         +---------------+
+   west    west channel    dist  merge   east channel    east
+   s_axis  ----------->                  ----------->  m_axis
+          +---------------+         +---------------+
+          | RAM A         |         |         RAM A |
+          |               |         |               |
+          |  u_engine3    |         |  u_engine2    |
+          |  MY           |         |  R0           |
+          | RAM B         |         |         RAM B |
+          +---------------+---------+---------------+
+                    south: ft_in_data, scan_*, test_mode, clk_ft, rst_ft_n
+
+Engine
+~~~~~~
+
+- The SRAMs can only be placed in R0, MX, MY or R180, because their supply pins
+  run up Metal4. RAM A lies along the north edge in R0 and RAM B along the south
+  edge in MX, both flush with the east edge. All SRAM signal pins are on one long
+  edge, so both pin rows face the logic between the macros.
+- A 90 um column west of the SRAMs holds the cells next to the engine pins.
+  Rows stop 2 um short of each SRAM, and a further 8 um in front of each pin row
+  stays free of cells so that each SRAM pin can be reached on Metal2 and Metal3.
+- All engine pins are on the west edge on Metal3, three tracks (1.26 um) apart,
+  grouped by interface with 10 um between groups and centred between the SRAMs.
+  From north to south the groups are ``ctl_*``, ``tap_rsp_*``, ``tap_cmd_*``,
+  ``vec_out_*``, the clock, reset and test pins, ``vec_in_*`` and the scan pins.
+- The capture registers and lanes 0 to 3 are expected under RAM A, lanes 4 to 6
+  over RAM B, and the history, adder tree and finish stage near the pins.
+
+Top
+~~~
+
+- The engines stand in two columns either side of the spine. The east engines
+  are placed in R0 and the west engines in MY, so the pin edge of each engine
+  faces the spine and RAM A stays to the north.
+- A 50 um channel between the upper and lower engine of each column carries only
+  routing, with the port buffers at the die edge.
+- The sample input enters through the west channel to the distribution at the
+  middle of the spine, and the merge leaves through the east channel. The
+  feed-through runs the length of the spine with its two stages at the south and
+  north pins. The ring node sits at the north end of the spine.
+- The engines reach the die edge and the top cannot route Metal1 to Metal5 over
+  them, so the north and south pins must lie within the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Place
+   * - west
+     - ``s_axis_*``, ``clk_core``, ``rst_core_n``
+     - 135
+     - west channel, Metal3 and Metal5
+   * - east
+     - ``m_axis_*``
+     - 133
+     - east channel, Metal3 and Metal5
+   * - north
+     - ``ring_in_*``, ``ring_out_*``, ``ft_out_data``, ``clk_ring``,
+       ``rst_ring_n``
+     - 230
+     - spine
+   * - south
+     - ``ft_in_data``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
+       ``clk_ft``, ``rst_ft_n``
+     - 222
+     - spine
+
+Power grid and routing layers
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid
+   * - engine
+     - Metal1 to Metal5
+     - Metal1 rails. Vertical TopMetal1 straps, 5 um wide and 80 um apart for
+       each net, which are the engine's supply pins. Metal5 straps over the SRAMs
+       only, which cross the SRAMs' Metal4 supply pins and join TopMetal1.
+   * - top
+     - Metal1 to TopMetal1
+     - Metal1 rails and TopMetal1 straps in the spine. Horizontal TopMetal2
+       straps over the whole die, which are the block's supply pins and feed
+       the engines' TopMetal1 straps and the spine grid.
+
+TopMetal2 carries power only. Over the logic of the engine we leave out Metal5
+straps, because they block the via stacks from the rails to TopMetal1 next to
+them and would take Metal5 tracks from the signals. The SRAM pins ``VDD!`` and
+``VDDARRAY!`` join ``VDD``, and ``VSS!`` joins ``VSS``.
+
+The static IR-drop limit of 3% per rail is shared as 1.5% in the engine and
+1.5% in the top (18 mV each at 1.2 V), because the drops of the two levels add.
+Each level's analysis is fed where its supply really comes from:
+
+- the engine at the TopMetal2 crossings over its TopMetal1 pins,
+- the top at the die-edge ends of its TopMetal2 straps, where the chip's grid
+  joins them.
+
+Feeding a level on the whole length of its pins would show no drop along them,
+whatever their size.
+
+A TopMetal2 strap fed at both ends with its load spread evenly drops ``I R / 8``
+at its middle. We plan the grid for about 0.5 W in all until the workload run
+gives the power. This estimate allows 0.1 W for each engine and 0.1 W for the
+top. The two SRAMs of an engine take about 9 mW of their share, at 38 pJ per read
+in 32 cycles out of 34. At 1.2 V the block draws 0.42 A. With straps 10 um wide
+at 80 um for each net, 28 straps per net carry 15 mA each. One strap across the
+1,630 um die has 0.0145 x 1,630 / 10 = 2.4 ohm, so its middle drops about 4.4 mV
+of the top's 18 mV.
+
+Sizes and margins
+-----------------
+
+Figures marked as estimates rest on the cell estimate or on placement
+assumptions. The floorplan stage and the sign-off checks measure the real ones,
+and the run records hold them.
+
+Engine area
+~~~~~~~~~~~
+
+- The two macros take 2 x 596.48 x 118.78 = 141,700 um2.
+- The standard cells take about 261,900 um2, an estimate until the first
+  synthesis. About 2,400 flip-flops as ``sg13g2_sdfrbpq_1`` at 63.5 um2 give
+  152,400 um2, and about 14,600 logic cells at 7.5 um2 on average give
+  109,500 um2.
+- At 54% utilization, counting standard cells at their scan size and both
+  macros, the core needs (141,700 + 261,900) / 0.54 = 747,400 um2.
+- One SRAM and the 90 um column set the width to 596.48 + 90 = 686.48 um, which
+  rounds up to 1,431 sites of 0.48 um (686.88 um).
+- The height is 747,400 / 686.88 = 1,088.1 um, which rounds up to 288 rows of
+  3.78 um (1,088.64 um).
+- With 10 sites (4.8 um) at the west and east and 2 rows (7.56 um) at the north
+  and south, the engine measures 696.5 x 1,103.8 um (estimate).
+
+The floorplan stage sizes the height from the synthesized area in the same way,
+so the outline follows the netlist.
+
+Die outline
+~~~~~~~~~~~
+
+Two SRAMs side by side would make an engine more than 1,190 um wide, and four
+such engines could only form a landscape die around a mostly empty top region.
+We therefore stand the die on its long side.
+
+- The width is 2 x 696.5 + 237 (spine) = 1,630 um.
+- The height is 2 x 1,103.8 + 50 (channel) = 2,257.6 um, about 2,260 um.
+- Height to width is 2,257.6 / 1,630 = 1.385, about 1.4:1.
+- The spine is 237 x 2,258 um = 0.535 mm2. The 12,000 cells of the top at the
+  engine's average of 15.4 um2 take about 185,000 um2 (estimate), 35% of it.
+
+Routing tracks
+~~~~~~~~~~~~~~
+
+Metal1, Metal3 and Metal5 run horizontally on a 0.42 um pitch, Metal2 and Metal4
+vertically on 0.48 um, and TopMetal1 vertically on 3.28 um.
+
+- West and east channels. A 50 um channel has 119 tracks on Metal3 and 119 on
+  Metal5 (Metal1 serves the rails and port buffers, and TopMetal2 is power). The
+  west channel carries 135 signals and the east channel 133, 57% of the 238
+  tracks. At the die edge each layer takes about 68 pins on its 119 tracks.
+- Spine. The most crowded cut crosses the spine between the middle and the upper
+  engines. It carries the input bus to two engines (133), the output buses of two
+  engines to the merge (262), the tap bus of the lower engines (73), the
+  feed-through (160) and scan, reset and test signals (about 34), about 660 in
+  all. The 237 um spine has 493 tracks each on Metal2 and Metal4 and 72 on
+  TopMetal1. With half of Metal2 taken by cell pins about 810 tracks remain, and
+  81% of them are used (estimate). This is the tightest spot of the top. If global
+  routing overflows there we widen the spine, and the die stays about 1.4:1 up to
+  about 1,650 um of width.
+- Engine edge. The engine has 327 pins. At 1.26 um with six 10 um gaps they span
+  327 x 1.26 + 6 x 10.08 = 472.5 um, against 851 um between the SRAMs.
+
+Latency
+~~~~~~~
+
+Latency runs from the accepting edge at ``s_axis`` to the edge where
+``m_axis_tvalid`` is first high for the result, without contention.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input skid buffer and distribution register
+     - 2
+   * - holding register and vector start
+     - 1
+   * - issue window
+     - 32
+   * - SRAM access and tap capture
+     - 2
+   * - multiplier
+     - 2
+   * - adder tree, accumulate, finish
+     - 3
+   * - engine output buffer
+     - 1
+   * - merge and output skid buffer
+     - 2
+   * - total, against the limit of 49
+     - 45
+
+A tap command waiting at the vector start adds one cycle (46). At 6 or 5 lanes
+the issue window grows to 40 or 48 cycles and the latency to 53 or 61, beyond
+the limit.
+
+Throughput
+~~~~~~~~~~
+
+The sample period is 133.33 MHz / 3.9 Msps = 34.19 core cycles. An engine takes
+8 x ceil(28 / ``LANES``) issue cycles per vector, plus one while a tap command
+waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - Cycles per vector
+     - Highest band rate
+     - Latency
+   * - 7
+     - 32 (33 while taps load)
+     - 4.17 Msps (4.04)
+     - 45
+   * - 6
+     - 40 (41)
+     - 3.33 Msps (3.25)
+     - 53
+   * - 5
+     - 48 (49)
+     - 2.78 Msps (2.72)
+     - 61
+
+Only 7 lanes meet the 3.9 Msps band rate, with 1.2 cycles to spare while taps
+load. Five or six lanes would lower the band rate and raise the latency, which
+is a change of this specification. The four bands share ``s_axis`` and
+``m_axis``, four beats per sample period each.
+
+Accumulator width
+~~~~~~~~~~~~~~~~~
+
+A 16-bit sample times a 12-bit tap is at most 2^15 x 2^11 = 2^26 in magnitude.
+A victim sums 28 products and its own sample times 2^11 (also at most 2^26), plus
+the rounding constant 2^10. The total is at most 29 x 2^26 + 2^10 =
+1,946,158,080 in magnitude, below 2^31, so 32 bits hold any sum. The 33-bit
+accumulator keeps one spare bit. The word sum of seven products is below 2^29 and
+fits its 31 bits.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The tap capture registers take ``A_DOUT`` directly, at the macro pins, and
+nothing else shares that cycle. At the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - ``clk_core`` period
+     - 7.500
+   * - setup uncertainty
+     - -0.225
+   * - capture flop setup (``sg13g2_sdfrbpq_1``, 0.14 ns data slew, 0.15 ns
+       clock slew)
+     - -0.335
+   * - OCV on the clock branches that the SRAM and the flop do not share (5% of
+       about 0.3 ns each way)
+     - -0.030
+   * - required time
+     - 6.910
+   * - SRAM clock-to-output, 5.38 ns at 0.15 ns clock slew and 30 fF, times the
+       late derate 1.05
+     - 5.650
+   * - wire to a capture flop up to 150 um away
+     - 0.010
+   * - arrival time
+     - 5.660
+   * - slack (estimate)
+     - 1.25
+
+The Liberty's best entry is 5.26 ns, at the smallest slew and load. The clock
+slew, the unshared clock branches and the load are assumptions until the clock
+tree is built.
+
+The SRAM inputs have the opposite problem. At the slow corner ``A_DIN`` and
+``A_BM`` need 1.08 ns of hold and ``A_ADDR`` 0.85 ns, against about 0.36 ns of
+clock-to-output from the pin registers. Hold repair therefore adds up to about
+0.8 ns of delay cells on those pins. Their setup requirement is negative (-0.74 to
+-0.96 ns), so the added delay costs no setup margin.
+
+Port budgets
+~~~~~~~~~~~~
+
+Port delays count from the mean clock arrival at the registers. What is left
+inside is the period less the outside budget and the setup uncertainty. For the
+path inside we plan with 1 ns per buffered millimetre at the slow corner. A
+``sg13g2_buf_4`` that drives 0.8 mm of Metal3 (about 0.15 pF) takes about
+0.4 ns and the wire about 0.1 ns, so the figure leaves room for detours.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Period
+     - Outside
+     - Left inside
+     - Path inside
+     - Spare (estimate)
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - 7.5
+     - 3.0
+     - 4.275
+     - port buffer, up to 0.7 mm along the channel to the skid buffer, its
+       input select, setup
+     - 2.5
+   * - ``s_axis_tready``, ``m_axis_*`` outputs
+     - 7.5
+     - 3.4
+     - 3.875
+     - clock-to-output, up to 0.7 mm, port buffer
+     - 2.5
+   * - ``ft_in_data``
+     - 10
+     - 5.0
+     - 4.7
+     - port buffer to the south stage, setup
+     - 4.1
+   * - ``ft_out_data``
+     - 10
+     - 5.0
+     - 4.7
+     - north stage to the port buffer
+     - 4.1
+   * - ``ring_in_*``, ``ring_out_*``
+     - 40
+     - 16
+     - 22.8
+     - frame decode and reply into the one register of the node
+     - more than 15
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 40
+     - 16
+     - 22.8
+     - chain ends up to 2.3 mm from the south pins
+     - about 20
+
+The feed-through's inner path runs the 2.26 mm spine between its two stages. At
+1 ns per millimetre, 0.4 ns clock-to-output, 0.33 ns setup and 0.3 ns
+uncertainty it uses 3.3 ns of its 10 ns. At the engine boundary the top gets
+2.5 ns on either side (a spine register's clock-to-output and about 1 mm of
+wire), and the engine keeps 5 ns for its pin paths.
+
+Review changes
+--------------
+
+The second review of the plan changed the design in five places. The cases are
+listed in "Yeoville-VEC design review" as S1 to S5.
+
+- The engines and the core side of the ring node take a core reset that is
+  asserted and released synchronously to ``clk_core`` (S1).
+- After a core reset no set is live. Taps read as zero until the first switch,
+  and every set that is not pending can be written (S2). The plan had made set 0
+  live, even when it was half loaded or never written.
+- The single status register became an outcome table with one entry per
+  outstanding command, held until retired (S3).
+- After a reset of either side, each side of the crossing stays closed until it
+  has seen the other side's handshake signal low (S4).
+- After a ring reset the node drops words until a frame start instead of passing
+  them on, and a new ``sof`` drops an unfinished frame (S5).
+
+RTL freeze
+----------
+
+RTL freeze is not yet declared. At freeze the die outline joins the limits of
+the top's sign-off configuration, and coverage joins the checks that run on
+every landing.
