@@ -282,7 +282,10 @@ by the engine.
 * Each band switches at its own next symbol start, so bands can switch one
   symbol apart. ``ENGINE_STATUS`` gives each band's live and pending sets.
 * An address outside the memory (disturber 7, or set 4 to 7 at 5 or 6 lanes)
-  gives ``BAD_ADDRESS`` and changes nothing.
+  gives ``BAD_ADDRESS`` and changes nothing. So does ``tap_cmd_op`` 3.
+* A command served in the same cycle as a vector start that makes the pending
+  set live is judged against the sets before that start, so a write to the set
+  going live is refused as ``REFUSED_PENDING``.
 
 The engine serves a tap command in a cycle in which it issues no read. A waiting
 command is served before the next issue window starts, and never interrupts one,
