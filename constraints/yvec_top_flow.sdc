@@ -1,0 +1,25 @@
+# CLOCKS
+create_clock -name clk_core -period 7.5 [get_ports clk_core]
+create_clock -name clk_ring -period 40 [get_ports clk_ring]
+create_clock -name clk_ft -period 10 [get_ports clk_ft]
+set_clock_uncertainty -setup 0.225 [get_clocks clk_core]
+set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
+set_clock_uncertainty -setup 0.3 [get_clocks clk_ft]
+set_clock_uncertainty -hold 0.05 [all_clocks]
+
+# PORTS AND CROSSINGS
+# Outside shift mode a scan port gets a fifth of its clock's period.
+set scan_share 0.2
+source [file join [file dirname [info script]] yvec_top_ports.sdc]
+source [file join [file dirname [info script]] yvec_top_crossings.sdc]
+
+# TEST CONTROLS
+# No case analysis here, so the flow also builds and repairs what only shift mode uses: the
+# scan enable tree, the reset bypass and the clock gates' test enable. Both inputs start on
+# clk_core, so that every endpoint has a clocked start.
+set_input_delay -clock clk_core 0.0 [get_ports {scan_en test_mode}]
+# They only change while every clock runs at the 40 ns shift period, so they are bounded to
+# half of it instead of being clocked.
+set_max_delay 20.0 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
+# Static inputs have no hold check.
+set_false_path -hold -from [get_ports {scan_en test_mode}]
