@@ -1,0 +1,148 @@
+set_thread_count $::env(THREADS)
+source $::env(TECH_DIR)/views.tcl
+source $::env(TECH_DIR)/layers.tcl
+source $::env(TECH_DIR)/cells.tcl
+set level_dir $::env(LEVEL_DIR)
+file mkdir $level_dir/reports
+
+proc read_views {{extra_lefs {}}} {
+  read_lef $::tech_lef
+  read_lef $::cell_lef
+  read_lef $::sram_lef
+  foreach lef $extra_lefs { read_lef $lef }
+}
+
+# Both corners stay loaded from the floorplan on, so every repair sees hold at the fast
+# corner and setup at the slow one.
+proc read_corners {{extra_libs {}}} {
+  define_corners slow fast
+  foreach corner {slow fast} {
+    read_liberty -corner $corner $::cell_lib($corner)
+    read_liberty -corner $corner $::sram_lib($corner)
+    if {[dict exists $extra_libs $corner]} {
+      foreach lib [dict get $extra_libs $corner] { read_liberty -corner $corner $lib }
+    }
+  }
+}
+
+proc set_timing_setup {} {
+  source $::env(TECH_DIR)/rc.tcl
+  set_dont_use $::cells_dont_use
+  set_timing_derate -early -cell_delay 0.95
+  set_timing_derate -late -cell_delay 1.05
+  set_timing_derate -early -net_delay 0.95
+  set_timing_derate -late -net_delay 1.05
+}
+
+proc connect_supplies {} {
+  foreach pattern {^VDD$ {^VDD!$} {^VDDARRAY!$}} {
+    add_global_connection -net VDD -pin_pattern $pattern -power
+  }
+  foreach pattern {^VSS$ {^VSS!$}} {
+    add_global_connection -net VSS -pin_pattern $pattern -ground
+  }
+  global_connect
+}
+
+# Stage checks. Each stops the stage with an error, so the stage's end marker is never printed.
+proc check_supplies {} {
+  global_connect
+  set open_pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [$iterm getSigType]
+      if {$type != "POWER" && $type != "GROUND"} { continue }
+      if {[$iterm getNet] == "NULL"} {
+        lappend open_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  if {[llength $open_pins] > 0} {
+    puts "unconnected supply pins: [llength $open_pins]"
+    puts [join [lrange $open_pins 0 19] "\n"]
+    error "supply pins left unconnected"
+  }
+  puts "supply check: every supply pin is connected"
+}
+
+proc check_masters {{extra_masters {}}} {
+  set allowed [concat $::cells_logic $::cells_clock_gates $::cells_fill $::cells_decap \
+    $::cells_antenna $::sram_master $extra_masters]
+  set bad {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $allowed $master] < 0} { lappend bad "[$inst getName] ($master)" }
+  }
+  if {[llength $bad] > 0} {
+    puts [join [lrange $bad 0 19] "\n"]
+    error "[llength $bad] instances use masters outside the cell lists"
+  }
+  puts "master check: every instance uses a listed master"
+}
+
+proc finish_stage {stage odb {extra_masters {}}} {
+  check_supplies
+  check_masters $extra_masters
+  write_db $odb
+  puts "FLOW-DONE $stage"
+}
+
+# A macro must lie inside the core on the manufacturing grid, overlap no other macro and use an
+# orientation that keeps its supply pins upright (R0, MX, MY, R180).
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set grid [[[ord::get_db] getTech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+  }
+  set faults {}
+  foreach inst $macros {
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {![$inst isPlaced]} { lappend faults "$name is not placed" }
+    if {[lsearch -exact {R0 MX MY R180} [$inst getOrient]] < 0} { lappend faults "$name has orientation [$inst getOrient]" }
+    foreach value [list [$box xMin] [$box yMin]] {
+      if {$value % $grid != 0} { lappend faults "$name is off the manufacturing grid" }
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    foreach other $macros {
+      if {$other == $inst || [$other getName] < $name} { continue }
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+  }
+  if {[llength $faults] > 0} {
+    puts [join $faults "\n"]
+    error "illegal macro placement"
+  }
+  puts "macro check: [llength $macros] macros placed legally"
+}
+
+# Endpoints that may stay unconstrained are named one by one, each with the reason at the call.
+proc check_constraints {{allowed {}}} {
+  set report $::level_dir/reports/check_setup.rpt
+  check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks > $report
+  set handle [open $report]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set faults {}
+  set heading ""
+  foreach line $lines {
+    if {[regexp {^Warning: (.*)} $line -> heading]} { continue }
+    if {![regexp {^\s+(\S+)$} $line -> name]} { continue }
+    if {[string match "*unconstrained endpoints*" $heading] && [lsearch -exact $allowed $name] >= 0} { continue }
+    lappend faults "$heading: $name"
+  }
+  if {[llength $faults] > 0} {
+    puts [join [lrange $faults 0 29] "\n"]
+    error "timing constraints are incomplete: [llength $faults] items (check_setup)"
+  }
+  puts "constraint check: every endpoint is constrained ([llength $allowed] named exceptions)"
+}

@@ -1,0 +1,126 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_views [list $::env(ENGINE_LEF)]
+read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
+read_db $level_dir/03_pdn.odb
+read_sdc $::env(SDC)
+set_timing_setup
+
+# The engines tie their scan_out pins low until their chains are stitched, so their timing
+# model has no arc to them and the top's scan_out[23:0] have no arrival yet.
+set engine_scan_outputs {}
+for {set bit 0} {$bit < 24} {incr bit} { lappend engine_scan_outputs "scan_out\[$bit\]" }
+check_constraints $engine_scan_outputs
+
+# Signals route on Metal2 to TopMetal1. TopMetal2 carries power only. Metal2 and Metal3 are
+# derated most, because pin access crowds them.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+
+# PORT BUFFERS
+# Every switching port gets a buffer. Those of the channel ports (west and east edges) are set
+# in the free strip at the die edge, in the order of their pins, a row of the channel at a
+# time, and stay there. They are sg13g2_buf_4, which drives the route to the spine.
+buffer_ports -buffer_cell sg13g2_buf_4
+# The supplies are joined before set_dont_touch, because global_connect leaves untouchable
+# instances alone.
+global_connect
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set lower_top [[[$block findInst u_engine2] getBBox] yMax]
+set upper_bottom [[[$block findInst u_engine0] getBBox] yMin]
+set site_width [expr {round($tech_site_width * $tech_dbu)}]
+set slot_width [expr {[[[ord::get_db] findMaster sg13g2_buf_4] getWidth] + $site_width}]
+set strip [expr {round(60.0 * $tech_dbu)}]
+set per_row [expr {$strip / $slot_width}]
+
+foreach side {west east} {
+  # Rows of the channel that reach across this side's strip
+  set channel_rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] < $lower_top || [$box yMax] > $upper_bottom} { continue }
+    if {$side == "west" && ([$box xMin] > [$die xMin] || [$box xMax] < [$die xMin] + $strip)} { continue }
+    if {$side == "east" && ([$box xMax] < [$die xMax] || [$box xMin] > [$die xMax] - $strip)} { continue }
+    lappend channel_rows [list [$box yMin] $row]
+  }
+  set channel_rows [lsearch -all -index 1 -inline -subindices [lsort -integer -index 0 $channel_rows] *]
+
+  set buffers {}
+  foreach bterm [$block getBTerms] {
+    if {[lsearch -exact {POWER GROUND} [$bterm getSigType]] >= 0} { continue }
+    set box [$bterm getBBox]
+    if {$side == "west" && [$box xMin] > [$die xMin] + 1000} { continue }
+    if {$side == "east" && [$box xMax] < [$die xMax] - 1000} { continue }
+    foreach iterm [[$bterm getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] == "sg13g2_buf_4"} { lappend buffers [list [$box yMin] $inst] }
+    }
+  }
+  set buffers [lsort -integer -index 0 $buffers]
+  if {[llength $buffers] > $per_row * [llength $channel_rows]} {
+    error "[llength $buffers] $side port buffers do not fit the [expr {$per_row * [llength $channel_rows]}] slots of the strip"
+  }
+  set slot 0
+  foreach entry $buffers {
+    set inst [lindex $entry 1]
+    set row [lindex $channel_rows [expr {$slot / $per_row}]]
+    set column [expr {$slot % $per_row}]
+    if {$side == "west"} {
+      set x [expr {[$die xMin] + $column * $slot_width}]
+    } else {
+      set x [expr {[$die xMax] - ($column + 1) * $slot_width}]
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [lindex [$row getOrigin] 1]
+    $inst setPlacementStatus FIRM
+    set_dont_touch [get_cells [$inst getName]]
+    incr slot
+  }
+  puts "$side port buffers set at the die edge: [llength $buffers]"
+}
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+
+# DESIGN REPAIR
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 5 [lindex $cells_tie_low 0]/[lindex $cells_tie_low 1]
+repair_tie_fanout -separation 5 [lindex $cells_tie_high 0]/[lindex $cells_tie_high 1]
+
+# DETAILED PLACEMENT
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# TIMING
+estimate_parasitics -placement
+set report $level_dir/reports/place_timing.rpt
+set file [open $report w]
+puts $file "stage: placement (placement parasitics, 5% OCV, slow corner for setup, engines as timing models)"
+puts $file "worst_setup_slack_ns [format %.3f [sta::time_sta_ui [sta::worst_slack_cmd max]]]"
+puts $file "total_negative_slack_ns [format %.3f [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]"
+# Paths into and out of the engines are grouped apart: the engines' models come from a block
+# without a clock tree yet, so their clock-tree delays are not final.
+set engines [get_cells {u_engine0 u_engine1 u_engine2 u_engine3}]
+group_path -name into_engines -to $engines
+group_path -name from_engines -from $engines
+puts $file "worst setup slack of each path group:"
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $level_dir/reports/place_hold.rpt
+report_design_area
+
+# POWER GRID
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_def $level_dir/04_place.def
+finish_stage place $level_dir/04_place.odb yvec_engine
