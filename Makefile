@@ -47,7 +47,8 @@ STAGE_ENV = THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow
 
 .PHONY: all tech engine top ci-flow FORCE \
   engine_synth engine_floorplan engine_pdn engine_place engine_image engine_abstract \
-  top_synth top_floorplan top_pdn top_place top_image clean_flow
+  top_synth top_floorplan top_pdn top_place top_image clean_flow \
+  ci check-floorplan-engine check-floorplan-top
 
 all: engine top
 
@@ -192,6 +193,24 @@ top: top_place top_image
 ci-flow: engine_place
 	@cat $(ENGINE_DIR)/reports/*.usage.txt
 	@head -3 $(ENGINE_DIR)/reports/place_timing.rpt
+
+# BACK END (scan, clock tree, routing, GDS, views), one file per level
+
+-include flow/engine_backend.mk
+-include flow/top_backend.mk
+-include scripts/checks.mk
+
+# FLOORPLAN AND SCAN TARGETS
+
+check-floorplan-engine: $(ENGINE_DIR)/04_place.odb
+	PLACED_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP_DIR)/04_place.odb
+	PLACED_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The test command: function checks, the engine through placement, early sign-off and floorplan targets.
+ci:
+	THREADS=$(THREADS) scripts/ci.sh
 
 clean_flow:
 	rm -rf $(TECH_DIR) $(BUILD)/yvec_engine $(TOP_DIR)
