@@ -1,0 +1,41 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner
+(setup) and the fast corner (hold) with 5% OCV, from the flow's own reports.
+A dash means the stage did not produce the figure. Records of each run are in
+this folder under the run's name.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+     - Overflow
+     - DRC markers
+     - Area (um2)
+   * - r01
+     - 60f2338
+     - yvec_engine
+     - placement
+     - +0.433
+     - 0
+     - +0.398
+     - -
+     - -
+     - 422,224 (56%)
+   * - r01
+     - 60f2338
+     - yvec_top
+     - placement
+     - -2.257
+     - -8.739
+     - -3.640
+     - -
+     - -
+     - 3,321,038 (88%, engines counted)
