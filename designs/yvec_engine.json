@@ -8,11 +8,12 @@
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "bench": {
     "top": "yvec_tb",
-    "files": ["rtl/top/*.sv", "tb/yvec_tb.sv"],
+    "files": ["rtl/top/*.sv", "tb/yvec_tb_pkg.sv", "tb/yvec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "instance": "dut.u_engine0",
-    "plusargs": ["+test=workload"]
+    "seconds": 40,
+    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=taps", "+test=core_reset", "+test=saturate", "+test=hol", "+test=golden"]
   },
   "spec": "doc/specification.rst",
   "model": "model/yvec_model.py",

@@ -14,15 +14,15 @@
   ],
   "bench": {
     "top": "yvec_tb",
-    "files": ["tb/yvec_tb.sv"],
+    "files": ["tb/yvec_tb_pkg.sv", "tb/yvec_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=taps", "+test=core_reset", "+test=ring_reset", "+test=ft", "+test=saturate", "+test=hol", "+test=golden", "+test=frames"]
   },
   "spec": "doc/specification.rst",
   "model": "model/yvec_model.py",
-  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist"],
+  "macros": ["RM_IHPSG13_1P_256x48_c2_bm_bist", "yvec_engine"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "Makefile", "sdc": ["constraints/yvec_top_func.sdc"]},
   "goal": null,

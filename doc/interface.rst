@@ -421,7 +421,9 @@ until the processor retires it and at most four commands are outstanding.
 may not have executed before the reset, so the processor repeats it. ``DATA``
 is the tap of ``TAP_READ``, sign-extended to 16 bits, and for
 ``ENGINE_STATUS`` bit 7 live valid, bits 6:4 live set, bit 3 pending valid and
-bits 2:0 pending set. Otherwise it is zero.
+bits 2:0 pending set. A set field whose valid bit is low holds the last set
+of its kind since the core reset, or zero if there was none. Otherwise
+``DATA`` is zero.
 
 The longest time from queueing a command (the reply word leaving the node) to
 its outcome reading ``DONE`` is 3.2 us (80 ``clk_ring`` cycles) with four
