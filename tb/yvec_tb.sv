@@ -887,7 +887,8 @@ module yvec_tb;
     command.line = request.line;
     command.value = request.value;
     command.golden = request.golden;
-    command.zero_data = request.zero_data;
+    command.exact = request.exact;
+    command.exact_data = request.exact_data;
     command.golden_outcome = request.outcome;
     states = command_states[request.band];
     case (request.op)
@@ -1032,9 +1033,9 @@ module yvec_tb;
                                             command.line, value[15:0], command.data,
                                             command.data_two ? $sformatf(" or %h", command.data_other) : ""))
     // A set field whose valid bit is low keeps the last set since the core reset, so with none given it reads zero.
-    if (command.op == OP_ENGINE_STATUS && result == RESULT_OK && command.zero_data)
-      `EXPECT(G_STATUS, value[15:0] == 0, $sformatf("ENGINE_STATUS band %0d reads %h with no set given since the core reset",
-                                                    command.band, value[15:0]))
+    if (command.op == OP_ENGINE_STATUS && result == RESULT_OK && command.exact)
+      `EXPECT(G_STATUS, value[15:0] == command.exact_data, $sformatf("ENGINE_STATUS band %0d reads %h, expected exactly %h",
+                                                                     command.band, value[15:0], command.exact_data))
     if (command.golden && !command.done_seen)
       `EXPECT(G_GOLDEN, value[27:24] == command.golden_outcome[27:24] &&
                         (value[15:0] & status_mask(command.op, value[15:0])) == command.golden_outcome[15:0],
@@ -1310,14 +1311,17 @@ module yvec_tb;
     run_requests();
   endtask
 
-  task automatic status_all_after_reset();
+  task automatic status_exact(int band, logic [15:0] data);
     request_t request;
-    for (int band = 0; band < BANDS; band++) begin
-      request = make_request(OP_ENGINE_STATUS, band);
-      request.zero_data = 1;
-      requests.push_back(request);
-    end
+    request = make_request(OP_ENGINE_STATUS, band);
+    request.exact = 1;
+    request.exact_data = data;
+    requests.push_back(request);
     run_requests();
+  endtask
+
+  task automatic status_all_after_reset();
+    for (int band = 0; band < BANDS; band++) status_exact(band, 16'h0000);
   endtask
 
   // TAP LOADS
@@ -1716,14 +1720,16 @@ module yvec_tb;
     // refused writes and switch rules on band 0, live set 1
     command(OP_TAP_WRITE, 0, 1, 0, 0, 1, 'h3c3);
     command(OP_TAP_READ, 0, 1, 0, 0, 1);
+    // The band is quiet here, so ENGINE_STATUS is known to the bit: live set 1, and the
+    // pending field keeps the last pending set after a cancel.
     command(OP_SWITCH, 0, 3);
-    command(OP_ENGINE_STATUS, 0);
+    status_exact(0, 16'h009b);
     command(OP_TAP_WRITE, 0, 3, 2, 1, 4, 100);
     command(OP_SWITCH, 0, 4);
-    command(OP_ENGINE_STATUS, 0);
+    status_exact(0, 16'h009c);
     command(OP_TAP_WRITE, 0, 3, 2, 1, 4, 100);
     command(OP_SWITCH, 0, 1);
-    command(OP_ENGINE_STATUS, 0);
+    status_exact(0, 16'h0094);
     command(OP_TAP_READ, 0, 3, 2, 1, 4);
     `EXPECT(G_SCENARIO, command_states[0] == single_state(1, NONE), "band 0 state after the switch rules")
 

@@ -110,7 +110,8 @@ package yvec_tb_pkg;
     int line;
     int value;
     bit golden;
-    bit zero_data;  // no set given since the core reset
+    bit exact;  // DATA is known to the bit
+    logic [15:0] exact_data;
     logic [31:0] outcome;
   } request_t;
 
@@ -136,7 +137,8 @@ package yvec_tb_pkg;
     bit old_known;
     int event_id;
     bit golden;
-    bit zero_data;
+    bit exact;
+    logic [15:0] exact_data;
     logic [31:0] golden_outcome;
   } command_t;
 
