@@ -468,7 +468,9 @@ Engine area
   and south, the engine measures 696.5 x 1,103.8 um (estimate).
 
 The floorplan stage sizes the height from the synthesized area in the same way,
-so the outline follows the netlist.
+so the outline follows the netlist. At the first synthesis (run r01) the cells
+at their scan size take 268,916 um2, which gives an engine of
+696.48 x 1,122.66 um at 53.98% utilization.
 
 Die outline
 ~~~~~~~~~~~
@@ -482,6 +484,12 @@ We therefore stand the die on its long side.
 - Height to width is 2,257.6 / 1,630 = 1.385, about 1.4:1.
 - The spine is 237 x 2,258 um = 0.535 mm2. The 12,000 cells of the top at the
   engine's average of 15.4 um2 take about 185,000 um2 (estimate), 35% of it.
+
+The implemented floorplan (run r01) keeps the spine at 250.08 um, which gives
+room for the spine's 660 crossing signals, and takes the engine height from the
+netlist. The die is 2 x 696.48 + 250.08 = 1,643.04 um wide and
+2 x 1,122.66 + 49.14 = 2,294.46 um high, 1.396:1, with channels of 49.14 um
+(13 rows of 3.78 um).
 
 Routing tracks
 ~~~~~~~~~~~~~~
