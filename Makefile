@@ -48,7 +48,7 @@ STAGE_ENV = THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow
 .PHONY: all tech engine top ci-flow FORCE \
   engine_synth engine_floorplan engine_pdn engine_place engine_image engine_abstract \
   top_synth top_floorplan top_pdn top_place top_image clean_flow \
-  ci check-floorplan-engine check-floorplan-top
+  ci check-floorplan-engine check-floorplan-top reset-paths
 
 all: engine top
 
@@ -207,6 +207,12 @@ check-floorplan-engine: $(ENGINE_DIR)/04_place.odb
 
 check-floorplan-top: $(TOP_DIR)/04_place.odb
 	PLACED_ODB=$< $(OPENROAD) scripts/check_floorplan.tcl
+
+# The engines' SRAM pins and reset pins must be reached from rst_core_n only through registers.
+reset-paths: $(ENGINE_DIR)/synth.v $(TOP_DIR)/synth.v $(ENGINE_DIR)/yvec_engine_slow.lib
+	LEVEL=yvec_engine NETLIST=$(ENGINE_DIR)/synth.v sta -no_init -no_splash -exit scripts/reset_paths.tcl
+	LEVEL=yvec_top NETLIST=$(TOP_DIR)/synth.v ENGINE_LIB=$(ENGINE_DIR)/yvec_engine_slow.lib \
+	  sta -no_init -no_splash -exit scripts/reset_paths.tcl
 
 # The test command: function checks, the engine through placement, early sign-off and floorplan targets.
 ci:

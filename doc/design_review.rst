@@ -128,10 +128,12 @@ Findings
        contents, so simulation cannot see it.
      - high
      - The engines get a core reset that is asserted and released synchronously
-       to ``clk_core``.
-     - Structure of the engine reset (a synchronizer, and no asynchronous path
-       from ``rst_core_n`` to any engine register), checked at sign-off by the
-       crossings check and by timing the reset as an ordinary synchronous path.
+       to ``clk_core``, and the registers at the SRAM pins have no asynchronous
+       reset.
+     - ``make reset-paths`` (in CI): in functional mode no path leads from
+       ``rst_core_n`` to an SRAM input pin or an engine reset pin without a
+       register between, with asynchronous clear arcs timed. It fails on a
+       netlist whose RAM A enable register is cleared by ``rst_core_n``.
        ``test=core_reset`` (taps loaded before a core reset survive it).
    * - S2
      - A core reset made set 0 live, even when it was half loaded or never

@@ -27,13 +27,17 @@ engine_placed=build/yvec_engine/04_place.odb
   > "$logs/engine-early.log" 2>&1; echo $? > "$logs/engine-early.rc") &
 (signoff run signoff/yvec_top.toml --early build/yvec_top/synth.v --out build/ci/top-early \
   > "$logs/top-early.log" 2>&1; echo $? > "$logs/top-early.rc") &
+(LEVEL=yvec_engine NETLIST=build/yvec_engine/synth.v sta -no_init -no_splash -exit scripts/reset_paths.tcl \
+  > "$logs/reset-paths.log" 2>&1 && \
+  LEVEL=yvec_top NETLIST=build/yvec_top/synth.v ENGINE_LIB=build/yvec_engine/yvec_engine_slow.lib \
+  sta -no_init -no_splash -exit scripts/reset_paths.tcl >> "$logs/reset-paths.log" 2>&1; echo $? > "$logs/reset-paths.rc") &
 (PLACED_ODB="$engine_placed" openroad -no_init -no_splash -exit scripts/check_floorplan.tcl \
   > "$logs/floorplan.log" 2>&1; echo $? > "$logs/floorplan.rc") &
 wait
 
 passed=0
 failed=0
-for check in top-function engine-function flow views engine-early top-early floorplan; do
+for check in top-function engine-function flow views engine-early top-early floorplan reset-paths; do
   code=$(cat "$logs/$check.rc" 2>/dev/null || echo missing)
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$check.log" 2>/dev/null | tail -1)
   if [ "$code" = "0" ] && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$logs/$check.log"; then
