@@ -112,10 +112,15 @@ $(ENGINE_DIR)/place.png: $(ENGINE_DIR)/stamps/image.sha
 	  $(PYTHON_EXE) flow/layout_image.py $(TECH_DIR)/views.tcl $(ENGINE_DIR)/04_place.def $@
 
 # The top reads the engine through its abstract LEF and one Liberty timing model per corner,
-# each written in a session of its own from the placed engine.
+# each written in a session of its own. The full flow takes them from the routed engine
+# (flow/engine_backend.mk); CI, which stops at placement, takes them from the placed engine.
 ENGINE_VIEWS := $(ENGINE_DIR)/yvec_engine.lef $(ENGINE_DIR)/yvec_engine_slow.lib \
   $(ENGINE_DIR)/yvec_engine_typ.lib $(ENGINE_DIR)/yvec_engine_fast.lib
+ENGINE_VIEW_STAGE ?= final
 
+ifeq ($(ENGINE_VIEW_STAGE),final)
+$(ENGINE_VIEWS): $(ENGINE_DIR)/reports/views.txt
+else
 $(ENGINE_DIR)/stamps/abstract.sha: $(ENGINE_DIR)/04_place.odb FORCE
 	@$(STAMP) $@ $(COMMON) flow/engine_abstract.tcl $(ENGINE_DIR)/04_place.odb $(ENGINE_SDC_FILES) -- "$(TOOLS)"
 
@@ -124,6 +129,7 @@ $(ENGINE_DIR)/yvec_engine.lef: $(ENGINE_DIR)/stamps/abstract.sha
 	  env $(STAGE_ENV) LEVEL_DIR=$(ENGINE_DIR) SDC=$(ENGINE_SDC) $(SHELL) flow/engine_abstract.sh
 
 $(filter-out %.lef,$(ENGINE_VIEWS)): $(ENGINE_DIR)/yvec_engine.lef
+endif
 
 engine_synth: $(ENGINE_DIR)/synth.v
 engine_floorplan: $(ENGINE_DIR)/02_floorplan.odb

@@ -1,8 +1,15 @@
 set -eu
+stage=${VIEW_STAGE:-placed}
 for corner in slow typ fast; do
-  CORNER=$corner openroad -no_init -no_splash -exit "$FLOW_DIR/engine_abstract.tcl" > "$LEVEL_DIR/logs/abstract_$corner.log" 2>&1 \
-    || { tail -n 20 "$LEVEL_DIR/logs/abstract_$corner.log"; exit 1; }
-  grep -qx "FLOW-DONE abstract-$corner" "$LEVEL_DIR/logs/abstract_$corner.log"
-  cat "$LEVEL_DIR/logs/abstract_$corner.log"
+  log="$LEVEL_DIR/logs/abstract_${stage}_$corner.log"
+  CORNER=$corner openroad -no_init -no_splash -exit "$FLOW_DIR/engine_abstract.tcl" > "$log" 2>&1 \
+    || { tail -n 20 "$log"; exit 1; }
+  grep -qx "FLOW-DONE abstract-$corner" "$log"
+  cat "$log"
 done
-echo "FLOW-DONE abstract"
+if [ "$stage" = final ]; then
+  printf 'views of %s with %s\n' "$LEVEL_DIR/final.odb" "final_<corner>.spef" > "$LEVEL_DIR/reports/views.txt"
+  echo "FLOW-DONE views"
+else
+  echo "FLOW-DONE abstract"
+fi

@@ -6,14 +6,35 @@ set corner $::env(CORNER)
 read_views
 read_liberty $cell_lib($corner)
 read_liberty $sram_lib($corner)
-read_db $level_dir/04_place.odb
-read_sdc $::env(SDC)
-source $::env(TECH_DIR)/rc.tcl
 
-# The model leaves out the port drivers and the derates. The top applies its own, and the
-# driving cell would otherwise be counted into every input arc.
-set_input_transition 0 [delete_from_list [all_inputs] [get_ports clk_core]]
-estimate_parasitics -placement
+# The hand-off views come from the routed engine with its extracted parasitics. Until the
+# back end has run, the top starts from views of the placed engine.
+set stage placed
+if {[info exists ::env(VIEW_STAGE)]} { set stage $::env(VIEW_STAGE) }
+switch $stage {
+  placed { read_db $level_dir/04_place.odb }
+  final { read_db $level_dir/final.odb }
+  default { error "VIEW_STAGE is placed or final, not $stage" }
+}
+
+# The model leaves out the port drivers and the derates, which the top applies itself.
+# write_timing_model would count the clock port's driving cell into every arc, and neither
+# set_input_transition nor set_drive removes a driving cell, so the SDC is read with
+# set_driving_cell turned into a no-op.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+set ::clock_tree_built [expr {$stage == "final"}]
+read_sdc $::env(SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
+unset_timing_derate
+
+if {$stage == "final"} {
+  read_spef $level_dir/final_$corner.spef
+} else {
+  source $::env(TECH_DIR)/rc.tcl
+  estimate_parasitics -placement
+}
 
 write_timing_model -library_name yvec_engine_$corner -cell_name yvec_engine $level_dir/yvec_engine_$corner.lib
 if {$corner == "slow"} {

@@ -20,7 +20,7 @@ wait
 
 # EARLY SIGN-OFF AND FLOORPLAN TARGETS
 # The top's early run reads the engine's views, so they and the top's netlist come first.
-make engine_abstract top_synth THREADS="$threads" > "$logs/views.log" 2>&1
+make engine_abstract top_synth ENGINE_VIEW_STAGE=placed THREADS="$threads" > "$logs/views.log" 2>&1
 echo $? > "$logs/views.rc"
 engine_placed=build/yvec_engine/04_place.odb
 (signoff run signoff/yvec_engine.toml --early "$engine_placed" --out build/ci/engine-early \

@@ -1,0 +1,45 @@
+source $::env(FLOW_DIR)/common.tcl
+
+read_views
+read_db $level_dir/07_grt.odb
+set block [ord::get_db_block]
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# DETAILED ROUTE
+# The router keeps its markers in the database, and a missing category means it did not finish.
+proc route {round} {
+  detailed_route -output_drc $::level_dir/reports/route_drc_$round.rpt -droute_end_iter 64 -verbose 1
+  set category [$::block findMarkerCategory DRC]
+  if {$category == "NULL"} { error "detailed_route left no DRC marker category" }
+  set count [$category getMarkerCount]
+  puts "route round $round: $count router DRC markers"
+  return $count
+}
+
+set markers [route 1]
+
+# ANTENNAS
+# Diodes go in where the routed wires still break the ratio, and the touched nets are
+# routed again. After three rounds any net left over the ratio stops the stage.
+set round 1
+set antennas [check_antennas -report_file $level_dir/reports/antenna_1.rpt]
+while {$antennas > 0 && $round < 4} {
+  puts "antenna round $round: $antennas nets over the ratio"
+  repair_antennas $cells_antenna -iterations 5
+  global_connect
+  check_placement
+  incr round
+  set markers [route $round]
+  set antennas [check_antennas -report_file $level_dir/reports/antenna_$round.rpt]
+}
+
+set file [open $level_dir/reports/route.txt w]
+puts $file "router_drc_markers $markers"
+puts $file "antenna_violating_nets $antennas"
+puts $file "antenna_rounds [expr {$round - 1}]"
+close $file
+puts [exec cat $level_dir/reports/route.txt]
+if {$markers > 0} { error "$markers router DRC markers left" }
+if {$antennas > 0} { error "$antennas nets still break the antenna rule" }
+
+finish_stage route $level_dir/08_route.odb [list $cells_antenna]
