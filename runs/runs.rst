@@ -39,3 +39,13 @@ this folder under the run's name.
      - -
      - -
      - 3,321,038 (88%, engines counted)
+   * - r02
+     - bd6ec5a
+     - yvec_engine
+     - sign-off (OPEN but for record)
+     - +0.681
+     - 0
+     - +0.046
+     - 0
+     - 0
+     - 299,536 cells (58%)
