@@ -715,6 +715,10 @@ listed in "Yeoville-VEC design review" as S1 to S5.
 RTL freeze
 ----------
 
-RTL freeze is not yet declared. At freeze the die outline joins the limits of
-the top's sign-off configuration, and coverage joins the checks that run on
-every landing.
+RTL freeze is declared at commit 754070a, the last change to ``rtl/``. At that
+RTL the testbench covers 100% of the lines and 99.0% of the branches of the
+top (the two test-mode arms of the reset bypasses are not reached) and 100%
+and 98.9% of the engine (run r02). Coverage runs in CI from freeze on. After
+freeze an RTL change needs a reason from a report, a review or a failing test.
+The die outline is not part of the locked limits yet, since the limits are
+kept outside the project.

@@ -9,9 +9,9 @@ rm -rf "$logs"
 mkdir -p "$logs"
 
 # FUNCTION CHECKS
-(signoff run signoff/yvec_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/top-function \
+(signoff run signoff/yvec_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/top-function \
   > "$logs/top-function.log" 2>&1; echo $? > "$logs/top-function.rc") &
-(signoff run signoff/yvec_engine.toml --only lock,design,bench,mutants -j 3 --out build/ci/engine-function \
+(signoff run signoff/yvec_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/engine-function \
   > "$logs/engine-function.log" 2>&1; echo $? > "$logs/engine-function.rc") &
 
 # FLOW THROUGH GLOBAL PLACEMENT
