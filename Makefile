@@ -33,7 +33,8 @@ OPENROAD := openroad -no_init -no_splash -exit
 TOOLS := $(shell yosys -V 2>&1 | head -1) $(shell openroad -version 2>&1 | head -1)
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_VIEWS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-KIT_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/setRC.tcl \
+KIT_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules \
   $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
   $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
   $(SRAM_VIEWS)/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef \
@@ -48,7 +49,7 @@ STAGE_ENV = THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow
 .PHONY: all tech engine top ci-flow FORCE \
   engine_synth engine_floorplan engine_pdn engine_place engine_image engine_abstract \
   top_synth top_floorplan top_pdn top_place top_image clean_flow \
-  ci check-floorplan-engine check-floorplan-top reset-paths
+  ci signoff check-floorplan-engine check-floorplan-top reset-paths
 
 all: engine top
 
@@ -219,6 +220,10 @@ reset-paths: $(ENGINE_DIR)/synth.v $(TOP_DIR)/synth.v $(ENGINE_DIR)/yvec_engine_
 	LEVEL=yvec_engine NETLIST=$(ENGINE_DIR)/synth.v sta -no_init -no_splash -exit scripts/reset_paths.tcl
 	LEVEL=yvec_top NETLIST=$(TOP_DIR)/synth.v ENGINE_LIB=$(ENGINE_DIR)/yvec_engine_slow.lib \
 	  sta -no_init -no_splash -exit scripts/reset_paths.tcl
+
+# Both levels from a clean checkout to GDS, their sign-off and the project's own checks.
+signoff:
+	THREADS=$(THREADS) scripts/signoff_all.sh
 
 # The test command: function checks, the engine through placement, early sign-off and floorplan targets.
 ci:

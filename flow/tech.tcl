@@ -11,9 +11,10 @@ set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram RM_IHPSG13_1P_256x48_c2_bm_bist
 set sram_lef $sram_dir/lef/$sram.lef
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set corners {slow slow_1p08V_125C slow_1p08V_125C typ typ_1p20V_25C typ_1p20V_25C fast fast_1p32V_m40C fast_1p32V_m55C}
 
-foreach path [list $tech_lef $cell_lef $sram_lef $sram_dir/gds/$sram.gds $platform/setRC.tcl] {
+foreach path [list $tech_lef $cell_lef $sram_lef $sram_dir/gds/$sram.gds $rcx_rules] {
   if {![file readable $path]} { error "missing kit file $path" }
 }
 
@@ -30,7 +31,7 @@ puts $views "set sram_master $sram"
 puts $views "set sram_lef $sram_lef"
 puts $views "set cell_gds $platform/gds/sg13g2_stdcell.gds"
 puts $views "set sram_gds $sram_dir/gds/$sram.gds"
-puts $views "set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules"
+puts $views "set rcx_rules $rcx_rules"
 foreach {corner cell_suffix sram_suffix} $corners {
   set cell_lib $platform/lib/sg13g2_stdcell_$cell_suffix.lib
   set sram_lib $sram_dir/lib/${sram}_$sram_suffix.lib
@@ -90,35 +91,182 @@ foreach name {TopMetal1 TopMetal2} {
 close $tracks
 
 # WIRE AND VIA RC
-# The figures are the platform's correlation result. Its file is evaluated in a safe interpreter
-# that only records set_layer_rc and set_wire_rc, so nothing else in it can run.
-set reader [interp create -safe]
-$reader eval {
-  set recorded {}
-  proc set_layer_rc {args} { lappend ::recorded [linsert $args 0 set_layer_rc] }
-  proc set_wire_rc {args} { lappend ::recorded [linsert $args 0 set_wire_rc] }
+# Every routing layer and via is measured by extracting a small routed block with the kit's
+# rules, as the final stage extracts. A victim wire of about 100 um has three parallel wires on
+# each side, and the routing layers below and above cross it. The spacings, in tracks, stand
+# for routed signal wiring and were matched to the extraction of the routed engine with the
+# project's correlation check. Neighbours run one free track away, two on Metal5. Metal2 and
+# Metal4 cross on every third track, TopMetal1 on every second and the other layers on every
+# fourth. Metal5 carries about 3% of the engine's wire, and its figure in the check has ranged
+# from 0.118 to 0.140 fF/um between runs.
+set rc_length 100.0
+set rc_neighbours 3
+set rc_neighbour_tracks {Metal1 2 Metal2 2 Metal3 2 Metal4 2 Metal5 3 TopMetal1 2 TopMetal2 2}
+set rc_crossing_tracks {Metal1 4 Metal2 3 Metal3 4 Metal4 3 Metal5 4 TopMetal1 2 TopMetal2 4}
+
+set chip [odb::dbChip_create $db $tech]
+set block [odb::dbBlock_create $chip rc_calibration]
+set encoder [odb::dbWireEncoder]
+
+# Every wire sits on a routing track, as routed wires do. The same pattern moved off the
+# tracks extracts about 7% less capacitance on Metal2.
+proc on_track {layer value} {
+  set pitch [expr {[$layer getPitch] / double($::dbu)}]
+  set offset [expr {[$layer getOffset] / double($::dbu)}]
+  return [expr {$offset + round(($value - $offset) / $pitch) * $pitch}]
 }
-set source_file [open $platform/setRC.tcl]
-$reader eval [read $source_file]
-close $source_file
-set recorded [$reader eval {set recorded}]
-interp delete $reader
-set wanted_layers {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
-set wanted_vias {Via1 Via2 Via3 Via4 TopVia1 TopVia2}
-set found {}
+
+proc point {layer along across} {
+  set along [expr {round($along * $::dbu)}]
+  set across [expr {round($across * $::dbu)}]
+  if {[$layer getDirection] eq "VERTICAL"} {
+    $::encoder addPoint $across $along
+  } else {
+    $::encoder addPoint $along $across
+  }
+}
+
+proc add_wire {name layer from to across} {
+  set net [odb::dbNet_create $::block $name]
+  $::encoder begin [odb::dbWire_create $net]
+  $::encoder newPath $layer ROUTED
+  point $layer $from $across
+  point $layer $to $across
+  $::encoder end
+  return $net
+}
+
+set routing {}
+foreach layer [$tech getLayers] {
+  if {[$layer getType] eq "ROUTING"} { lappend routing $layer }
+}
+
+# PATTERN PER LAYER
+set victims {}
+foreach layer $routing {
+  set index [lsearch -exact $routing $layer]
+  set crossing {}
+  foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+    if {$neighbour >= 0 && $neighbour < [llength $routing]} { lappend crossing [lindex $routing $neighbour] }
+  }
+  set centre_along [expr {[$layer getDirection] eq "VERTICAL" ? 125.0 : 250.0 * $index + 125}]
+  set centre_across [expr {[$layer getDirection] eq "VERTICAL" ? 250.0 * $index + 125 : 125.0}]
+
+  set from [on_track [lindex $crossing 0] [expr {$centre_along - $rc_length / 2}]]
+  set to [on_track [lindex $crossing 0] [expr {$centre_along + $rc_length / 2}]]
+  set across [on_track $layer $centre_across]
+  set step [expr {[dict get $rc_neighbour_tracks [$layer getName]] * [$layer getPitch] / double($dbu)}]
+  for {set track -$rc_neighbours} {$track <= $rc_neighbours} {incr track} {
+    set net [add_wire "[$layer getName]_$track" $layer $from $to [expr {$across + $track * $step}]]
+    if {$track == 0} { dict set victims $layer [list $net [expr {$to - $from}]] }
+  }
+
+  set reach [expr {($rc_neighbours + 1) * $step}]
+  foreach other $crossing {
+    set other_step [expr {[dict get $rc_crossing_tracks [$other getName]] * [$other getPitch] / double($dbu)}]
+    set position [on_track $other [expr {$from - 5}]]
+    while {$position <= $to + 5} {
+      add_wire "[$layer getName]_[$other getName]_[llength [$block getNets]]" $other \
+        [expr {$across - $reach}] [expr {$across + $reach}] $position
+      set position [expr {$position + $other_step}]
+    }
+  }
+}
+
+# VIA PER CUT LAYER
+# Each via joins a lower and an upper wire of 10 um, whose share is taken off with the
+# figures of their layers.
+set vias {}
+foreach lower [lrange $routing 0 end-1] upper [lrange $routing 1 end] {
+  set cut [$lower getUpperLayer]
+  set via NULL
+  foreach candidate [$tech getVias] {
+    set cuts [lmap box [$candidate getBoxes] { expr {[$box getTechLayer] eq $cut ? $box : [continue]} }]
+    if {[$candidate isDefault] && [llength $cuts] == 1 && [$candidate getBottomLayer] eq $lower} {
+      set via $candidate
+      break
+    }
+  }
+  if {$via eq "NULL"} { error "no single-cut default via on [$cut getName]" }
+
+  set index [lsearch -exact $routing $lower]
+  set along [on_track $upper [expr {[$lower getDirection] eq "VERTICAL" ? 400.0 : 250.0 * $index + 125}]]
+  set across [on_track $lower [expr {[$lower getDirection] eq "VERTICAL" ? 250.0 * $index + 125 : 400.0}]]
+  set net [odb::dbNet_create $block "[$cut getName]_via"]
+  $encoder begin [odb::dbWire_create $net]
+  $encoder newPath $lower ROUTED
+  point $lower [expr {$along - 10}] $across
+  point $lower $along $across
+  $encoder addTechVia $via
+  point $upper [expr {$across + 10}] $along
+  $encoder end
+  dict set vias $cut [list $net $lower $upper]
+}
+
+# EXTRACTION
+# The calibration nets have no pins, which extraction warns about for every net.
+$block setDieArea [odb::new_Rect 0 0 [expr {round(250.0 * [llength $routing] * $dbu)}] [expr {round(500.0 * $dbu)}]]
+suppress_message RCX 114
+define_process_corner -ext_model_index 0 typ
+extract_parasitics -ext_model_file $rcx_rules
+
+# FIGURES
+# set_layer_rc takes the units of the first Liberty read, which is the slow one in every stage.
+# Extraction gives ohms and femtofarads, and the victim's length includes its end extensions.
+read_liberty $platform/lib/sg13g2_stdcell_[lindex $corners 1].lib
+set layer_rc {}
+foreach layer $routing {
+  lassign [dict get $victims $layer] net length
+  set length [expr {$length + [$layer getWidth] / double($dbu)}]
+  set ohm [expr {[$net getTotalResistance] / $length}]
+  set femtofarad [expr {([$net getTotalCapacitance] + [$net getTotalCouplingCap]) / $length}]
+  if {$ohm <= 0 || $femtofarad <= 0} { error "extraction gave no RC on [$layer getName]" }
+  dict set layer_rc $layer [list $ohm $femtofarad]
+  puts [format "rc %-10s %7.4f ohm/um %7.4f fF/um" [$layer getName] $ohm $femtofarad]
+}
+set via_r {}
+dict for {cut entry} $vias {
+  lassign $entry net lower upper
+  set wires [expr {10 * ([lindex [dict get $layer_rc $lower] 0] + [lindex [dict get $layer_rc $upper] 0])}]
+  set ohm [expr {[$net getTotalResistance] - $wires}]
+  if {$ohm <= 0} { error "extraction gave no resistance on [$cut getName]" }
+  dict set via_r $cut $ohm
+  puts [format "rc %-10s %7.2f ohm" [$cut getName] $ohm]
+}
+
+proc write_layer_rc {handle command scale} {
+  dict for {layer figures} $::layer_rc {
+    lassign $figures ohm femtofarad
+    puts $handle [format "%s -layer %s -resistance %.5g -capacitance %.5g" $command [$layer getName] \
+      [sta::resistance_sta_ui $ohm] [sta::capacitance_sta_ui [expr {$femtofarad * $scale * 1e-15}]]]
+  }
+}
+
 set rc [open $out/rc.tcl w]
-foreach command $recorded {
-  puts $rc $command
-  set index [lsearch -exact $command -layer]
-  if {$index < 0} { set index [lsearch -exact $command -via] }
-  if {$index >= 0} { lappend found [lindex $command [expr {$index + 1}]] }
+write_layer_rc $rc set_layer_rc 1.0
+dict for {cut ohm} $via_r {
+  puts $rc [format "set_layer_rc -via %s -resistance %.5g" [$cut getName] [sta::resistance_sta_ui $ohm]]
+}
+
+# Placement estimates take the mean of the horizontal and of the vertical layers Metal2 to
+# Metal5, on which both levels route nearly all of their signal and clock wire.
+puts $rc "set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}"
+puts $rc "set_wire_rc -clock -layers {Metal2 Metal3 Metal4 Metal5}"
+
+# SLOW AND FAST CORNERS
+# The final stage's slow and fast SPEF files carry every capacitance times 1.12 and 0.88, the
+# spread of the kit's maximum and minimum rule sets. Estimates at those corners take the same
+# scale. Without it, global-route slack at the slow corner came out up to 0.4 ns better than
+# extracted slack on paths of long nets.
+foreach {corner scale} {slow 1.12 fast 0.88} {
+  puts $rc "if {\[sta::find_scene $corner\] ne \"NULL\"} {"
+  write_layer_rc $rc "  set_layer_rc -corner $corner" $scale
+  puts $rc "  set_wire_rc -signal -corner $corner -layers {Metal2 Metal3 Metal4 Metal5}"
+  puts $rc "  set_wire_rc -clock -corner $corner -layers {Metal2 Metal3 Metal4 Metal5}"
+  puts $rc "}"
 }
 close $rc
-# TopMetal1 and TopMetal2 carry no signal in the engine, and the top's signals on TopMetal1 are
-# few. Without figures there the estimator falls back to the default wire RC.
-foreach name [concat {Metal1 Metal2 Metal3 Metal4 Metal5} $wanted_vias] {
-  if {[lsearch -exact $found $name] < 0} { error "setRC.tcl has no figure for $name" }
-}
+odb::dbBlock_destroy $block
 
 # CELL LISTS
 set masters {}
