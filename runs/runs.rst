@@ -49,3 +49,13 @@ this folder under the run's name.
      - 0
      - 0
      - 299,536 cells (58%)
+   * - r03
+     - 36005c0
+     - yvec_engine
+     - extraction (correlation run)
+     - +0.515
+     - 0
+     - -
+     - 0
+     - 0
+     - -
