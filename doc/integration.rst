@@ -10,8 +10,11 @@ and for debug. Ports, registers and the ring protocol are specified in
 Views
 -----
 
-``make views`` builds the GDS, LEF and Liberty views of both levels. The netlist
-and the parasitics come from the sign-off run of each level (``make signoff``).
+``make engine_gds engine_views`` builds the engine's GDS, LEF abstract and
+Liberty views from the routed engine, and ``make top_gds`` the top's GDS. The
+netlist and the parasitics come from the sign-off run of each level
+(``make signoff``). The top's own LEF abstract and Liberty views are not
+written by the flow yet.
 
 .. list-table::
    :header-rows: 1
