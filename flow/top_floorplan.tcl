@@ -44,7 +44,11 @@ set engine_master [[lindex $engines 0] getMaster]
 set engine_width [expr {[$engine_master getWidth] / double($tech_dbu)}]
 set engine_height [expr {[$engine_master getHeight] / double($tech_dbu)}]
 
-set spine_width [expr {round(250.0 / $tech_site_width) * $tech_site_width}]
+# The spine is sized by its vertical wiring, not by its cells (under 30% of it). Global
+# routing of a 250 um spine found about 870 nets across its middle against about 630
+# tracks, and the overflow spilled over the engines. At 310 um and the derates of the
+# global-route stage the spine routes with margin, and the die is 1.35 times as tall as wide.
+set spine_width [expr {round(310.0 / $tech_site_width) * $tech_site_width}]
 set channel [expr {13 * $tech_site_height}]
 set die_width [expr {2 * $engine_width + $spine_width}]
 set die_height [expr {2 * $engine_height + $channel}]
@@ -72,10 +76,18 @@ foreach {name x y orientation} $placements {
 # spine can reach all of its Metal3 pins.
 cut_rows -halo_width_x 5.0 -halo_width_y 2.0
 
-# The channels carry routing only. Their rows stay free of cells except a 60 um strip at the
+# The first and last rows of the spine go too. Their rails would straddle the die edge and
+# put supply metal outside the block.
+set die_box [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] == [$die_box yMin] || [$box yMax] == [$die_box yMax]} { odb::dbRow_destroy $row }
+}
+
+# The channels carry routing only. Their rows stay free of cells except a 65 um strip at the
 # die edge for the port buffers, which the placement stage sets there (about 135 buffers of
-# 8 sites on each side, in the 11 rows that the engines' halos leave).
-set buffer_strip 60.0
+# 8 sites on each side, in 10 of the 11 rows that the engines' halos leave).
+set buffer_strip 65.0
 set channel_low [expr {$lower_y + $engine_height}]
 set channel_high $upper_y
 create_blockage -region [list $buffer_strip $channel_low $engine_width $channel_high]
@@ -83,9 +95,10 @@ create_blockage -region [list $east_x $channel_low [expr {$die_width - $buffer_s
 
 # PINS
 # Samples enter on the west edge and leave on the east edge in the channels. About 135 pins
-# share each 49 um channel, so they use both horizontal signal layers (Metal3 and Metal5) on
-# every 0.42 um track. The north and south pins sit at the spine's ends on Metal2 and Metal4,
-# two tracks apart on each layer.
+# share each 49 um channel, so they use both horizontal signal layers (Metal3 and Metal5).
+# The north and south pins sit at the spine's ends on Metal2 and Metal4, two tracks apart on
+# each layer. Every pin is 0.2 um wide, the minimum width of its layer, so that the router's
+# wire joins it without a step (a 0.24 um pin left a spacing marker at its end).
 proc ports_matching {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -98,7 +111,7 @@ proc ports_matching {patterns} {
   return [lsort -dictionary $names]
 }
 
-proc place_edge_pins {names edge layers centre pitch} {
+proc place_edge_pins {names edge layers centre pitch grid} {
   global die_width die_height tech_layer_direction
   set wanted [expr {$edge == "west" || $edge == "east" ? "horizontal" : "vertical"}]
   foreach layer $layers {
@@ -106,23 +119,22 @@ proc place_edge_pins {names edge layers centre pitch} {
   }
   set count [llength $names]
   set rows [expr {($count + [llength $layers] - 1) / [llength $layers]}]
-  set start [expr {$centre - ($rows - 1) * $pitch / 2.0}]
+  set start [expr {round(($centre - ($rows - 1) * $pitch / 2.0) / $grid) * $grid}]
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set offset [expr {$start + ($index / [llength $layers]) * $pitch}]
+    set offset [expr {$start + round(($index / [llength $layers]) * $pitch / $grid) * $grid}]
     switch $edge {
-      west  { set location [list 0.5 $offset]; set size {1.0 0.24} }
-      east  { set location [list [expr {$die_width - 0.5}] $offset]; set size {1.0 0.24} }
-      south { set location [list $offset 0.5]; set size {0.24 1.0} }
-      north { set location [list $offset [expr {$die_height - 0.5}]]; set size {0.24 1.0} }
+      west  { set location [list 0.5 $offset]; set size {1.0 0.2} }
+      east  { set location [list [expr {$die_width - 0.5}] $offset]; set size {1.0 0.2} }
+      south { set location [list $offset 0.5]; set size {0.2 1.0} }
+      north { set location [list $offset [expr {$die_height - 0.5}]]; set size {0.2 1.0} }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     incr index
   }
 }
 
-set channel_centre [expr {round(($channel_low + $channel_high) / 2.0 / 0.42) * 0.42}]
 set spine_centre [expr {round(($engine_width + $spine_width / 2.0) / $tech_site_width) * $tech_site_width}]
 set spine_pitch [expr {2 * $tech_site_width}]
 
@@ -132,10 +144,20 @@ set north_pins [concat [ports_matching {ring_in_*}] [ports_matching {clk_ring rs
   [ports_matching {ring_out_*}] [ports_matching {ft_out_*}]]
 set south_pins [concat [ports_matching {ft_in_*}] [ports_matching {clk_ft rst_ft_n scan_en test_mode}] \
   [ports_matching {scan_in*}] [ports_matching {scan_out*}]]
-place_edge_pins $west_pins west {Metal3 Metal5} $channel_centre 0.42
-place_edge_pins $east_pins east {Metal3 Metal5} $channel_centre 0.42
-place_edge_pins $north_pins north {Metal2 Metal4} $spine_centre $spine_pitch
-place_edge_pins $south_pins south {Metal2 Metal4} $spine_centre $spine_pitch
+# The channel pins spread over the 10 rows of the buffer strip that the placement stage uses
+# (the lowest 10 of the 11), so that each row of port buffers sits level with its own pins.
+# At their minimum width two pins of one layer may stand on neighbouring 0.42 um tracks. At
+# 0.24 um the pin placer kept them two tracks apart, and the outer pins ended past the
+# channel, along the engines' outer edges, where global routing overflowed.
+set strip_span [expr {10 * $tech_site_height}]
+set strip_bottom [expr {ceil(($channel_low + 2.0) / $tech_site_height) * $tech_site_height}]
+set strip_centre [expr {$strip_bottom + $strip_span / 2.0}]
+foreach {side pins} [list west $west_pins east $east_pins] {
+  set pitch [expr {$strip_span / (([llength $pins] + 1) / 2)}]
+  place_edge_pins $pins $side {Metal3 Metal5} $strip_centre $pitch 0.42
+}
+place_edge_pins $north_pins north {Metal2 Metal4} $spine_centre $spine_pitch $tech_site_width
+place_edge_pins $south_pins south {Metal2 Metal4} $spine_centre $spine_pitch $tech_site_width
 
 set placed [expr {[llength $west_pins] + [llength $east_pins] + [llength $north_pins] + [llength $south_pins]}]
 if {$placed != [llength [get_ports *]]} { error "pin groups cover $placed of [llength [get_ports *]] ports" }

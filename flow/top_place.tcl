@@ -12,17 +12,19 @@ set engine_scan_outputs {}
 for {set bit 0} {$bit < 24} {incr bit} { lappend engine_scan_outputs "scan_out\[$bit\]" }
 check_constraints $engine_scan_outputs
 
-# Signals route on Metal2 to TopMetal1. TopMetal2 carries power only. Metal2 and Metal3 are
-# derated most, because pin access crowds them.
+# Signals route on Metal2 to TopMetal1. TopMetal2 carries power only. The placer's congestion
+# estimate uses the derates of the global-route stage, which gives their reasons.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.5
-set_global_routing_layer_adjustment Metal3 0.3
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # PORT BUFFERS
 # Every switching port gets a buffer. Those of the channel ports (west and east edges) are set
-# in the free strip at the die edge, in the order of their pins, a row of the channel at a
-# time, and stay there. They are sg13g2_buf_4, which drives the route to the spine.
+# in the free strip at the die edge, in the order of their pins and spread evenly over the
+# rows, and stay there. They are sg13g2_buf_4, which drives the route to the spine. The top
+# row of the channel stays empty: its gcell row lies partly over the upper engines and has
+# too few tracks for the 26 wires that a row of buffers brings.
 buffer_ports -buffer_cell sg13g2_buf_4
 # The supplies are joined before set_dont_touch, because global_connect leaves untouchable
 # instances alone.
@@ -33,7 +35,7 @@ set lower_top [[[$block findInst u_engine2] getBBox] yMax]
 set upper_bottom [[[$block findInst u_engine0] getBBox] yMin]
 set site_width [expr {round($tech_site_width * $tech_dbu)}]
 set slot_width [expr {[[[ord::get_db] findMaster sg13g2_buf_4] getWidth] + $site_width}]
-set strip [expr {round(60.0 * $tech_dbu)}]
+set strip [expr {round(65.0 * $tech_dbu)}]
 set per_row [expr {$strip / $slot_width}]
 
 foreach side {west east} {
@@ -46,7 +48,7 @@ foreach side {west east} {
     if {$side == "east" && ([$box xMax] < [$die xMax] || [$box xMin] > [$die xMax] - $strip)} { continue }
     lappend channel_rows [list [$box yMin] $row]
   }
-  set channel_rows [lsearch -all -index 1 -inline -subindices [lsort -integer -index 0 $channel_rows] *]
+  set channel_rows [lrange [lsearch -all -index 1 -inline -subindices [lsort -integer -index 0 $channel_rows] *] 0 end-1]
 
   set buffers {}
   foreach bterm [$block getBTerms] {
@@ -64,10 +66,15 @@ foreach side {west east} {
     error "[llength $buffers] $side port buffers do not fit the [expr {$per_row * [llength $channel_rows]}] slots of the strip"
   }
   set slot 0
+  set row_index -1
   foreach entry $buffers {
     set inst [lindex $entry 1]
-    set row [lindex $channel_rows [expr {$slot / $per_row}]]
-    set column [expr {$slot % $per_row}]
+    set next_row [expr {$slot * [llength $channel_rows] / [llength $buffers]}]
+    if {$next_row != $row_index} {
+      set row_index $next_row
+      set column 0
+    }
+    set row [lindex $channel_rows $row_index]
     if {$side == "west"} {
       set x [expr {[$die xMin] + $column * $slot_width}]
     } else {
@@ -78,6 +85,7 @@ foreach side {west east} {
     $inst setPlacementStatus FIRM
     set_dont_touch [get_cells [$inst getName]]
     incr slot
+    incr column
   }
   puts "$side port buffers set at the die edge: [llength $buffers]"
 }

@@ -1,5 +1,8 @@
 include = "signoff/yvec_top.limits.toml"
 design = "designs/yvec_top.json"
+# Tool time-outs are four times the default: the top's GDS holds four engines, and drc
+# reads all of it.
+patience = 4
 
 [files]
 synth = "build/yvec_top/synth.v"
@@ -84,3 +87,130 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement, so the RTL's scan ports are only connected in the layout"
+
+# The supply enters the block where the chip's grid joins the TopMetal2 straps: at both die
+# edges of every strap. Fed along the whole of each strap, the top would show no drop. The
+# points are generated from the power grid by flow/top_power_sources.tcl (make
+# top_power_sources).
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal2", 2.00, 32.23],
+  ["TopMetal2", 1701.04, 32.23],
+  ["TopMetal2", 2.00, 112.23],
+  ["TopMetal2", 1701.04, 112.23],
+  ["TopMetal2", 2.00, 192.23],
+  ["TopMetal2", 1701.04, 192.23],
+  ["TopMetal2", 2.00, 272.23],
+  ["TopMetal2", 1701.04, 272.23],
+  ["TopMetal2", 2.00, 352.23],
+  ["TopMetal2", 1701.04, 352.23],
+  ["TopMetal2", 2.00, 432.23],
+  ["TopMetal2", 1701.04, 432.23],
+  ["TopMetal2", 2.00, 512.23],
+  ["TopMetal2", 1701.04, 512.23],
+  ["TopMetal2", 2.00, 592.23],
+  ["TopMetal2", 1701.04, 592.23],
+  ["TopMetal2", 2.00, 672.23],
+  ["TopMetal2", 1701.04, 672.23],
+  ["TopMetal2", 2.00, 752.23],
+  ["TopMetal2", 1701.04, 752.23],
+  ["TopMetal2", 2.00, 832.23],
+  ["TopMetal2", 1701.04, 832.23],
+  ["TopMetal2", 2.00, 912.23],
+  ["TopMetal2", 1701.04, 912.23],
+  ["TopMetal2", 2.00, 992.23],
+  ["TopMetal2", 1701.04, 992.23],
+  ["TopMetal2", 2.00, 1072.23],
+  ["TopMetal2", 1701.04, 1072.23],
+  ["TopMetal2", 2.00, 1152.23],
+  ["TopMetal2", 1701.04, 1152.23],
+  ["TopMetal2", 2.00, 1232.23],
+  ["TopMetal2", 1701.04, 1232.23],
+  ["TopMetal2", 2.00, 1312.23],
+  ["TopMetal2", 1701.04, 1312.23],
+  ["TopMetal2", 2.00, 1392.23],
+  ["TopMetal2", 1701.04, 1392.23],
+  ["TopMetal2", 2.00, 1472.23],
+  ["TopMetal2", 1701.04, 1472.23],
+  ["TopMetal2", 2.00, 1552.23],
+  ["TopMetal2", 1701.04, 1552.23],
+  ["TopMetal2", 2.00, 1632.23],
+  ["TopMetal2", 1701.04, 1632.23],
+  ["TopMetal2", 2.00, 1712.23],
+  ["TopMetal2", 1701.04, 1712.23],
+  ["TopMetal2", 2.00, 1792.23],
+  ["TopMetal2", 1701.04, 1792.23],
+  ["TopMetal2", 2.00, 1872.23],
+  ["TopMetal2", 1701.04, 1872.23],
+  ["TopMetal2", 2.00, 1952.23],
+  ["TopMetal2", 1701.04, 1952.23],
+  ["TopMetal2", 2.00, 2032.23],
+  ["TopMetal2", 1701.04, 2032.23],
+  ["TopMetal2", 2.00, 2112.23],
+  ["TopMetal2", 1701.04, 2112.23],
+  ["TopMetal2", 2.00, 2192.23],
+  ["TopMetal2", 1701.04, 2192.23],
+  ["TopMetal2", 2.00, 2272.23],
+  ["TopMetal2", 1701.04, 2272.23],
+]
+sources.VSS = [
+  ["TopMetal2", 2.00, 12.23],
+  ["TopMetal2", 1701.04, 12.23],
+  ["TopMetal2", 2.00, 92.23],
+  ["TopMetal2", 1701.04, 92.23],
+  ["TopMetal2", 2.00, 172.23],
+  ["TopMetal2", 1701.04, 172.23],
+  ["TopMetal2", 2.00, 252.23],
+  ["TopMetal2", 1701.04, 252.23],
+  ["TopMetal2", 2.00, 332.23],
+  ["TopMetal2", 1701.04, 332.23],
+  ["TopMetal2", 2.00, 412.23],
+  ["TopMetal2", 1701.04, 412.23],
+  ["TopMetal2", 2.00, 492.23],
+  ["TopMetal2", 1701.04, 492.23],
+  ["TopMetal2", 2.00, 572.23],
+  ["TopMetal2", 1701.04, 572.23],
+  ["TopMetal2", 2.00, 652.23],
+  ["TopMetal2", 1701.04, 652.23],
+  ["TopMetal2", 2.00, 732.23],
+  ["TopMetal2", 1701.04, 732.23],
+  ["TopMetal2", 2.00, 812.23],
+  ["TopMetal2", 1701.04, 812.23],
+  ["TopMetal2", 2.00, 892.23],
+  ["TopMetal2", 1701.04, 892.23],
+  ["TopMetal2", 2.00, 972.23],
+  ["TopMetal2", 1701.04, 972.23],
+  ["TopMetal2", 2.00, 1052.23],
+  ["TopMetal2", 1701.04, 1052.23],
+  ["TopMetal2", 2.00, 1132.23],
+  ["TopMetal2", 1701.04, 1132.23],
+  ["TopMetal2", 2.00, 1212.23],
+  ["TopMetal2", 1701.04, 1212.23],
+  ["TopMetal2", 2.00, 1292.23],
+  ["TopMetal2", 1701.04, 1292.23],
+  ["TopMetal2", 2.00, 1372.23],
+  ["TopMetal2", 1701.04, 1372.23],
+  ["TopMetal2", 2.00, 1452.23],
+  ["TopMetal2", 1701.04, 1452.23],
+  ["TopMetal2", 2.00, 1532.23],
+  ["TopMetal2", 1701.04, 1532.23],
+  ["TopMetal2", 2.00, 1612.23],
+  ["TopMetal2", 1701.04, 1612.23],
+  ["TopMetal2", 2.00, 1692.23],
+  ["TopMetal2", 1701.04, 1692.23],
+  ["TopMetal2", 2.00, 1772.23],
+  ["TopMetal2", 1701.04, 1772.23],
+  ["TopMetal2", 2.00, 1852.23],
+  ["TopMetal2", 1701.04, 1852.23],
+  ["TopMetal2", 2.00, 1932.23],
+  ["TopMetal2", 1701.04, 1932.23],
+  ["TopMetal2", 2.00, 2012.23],
+  ["TopMetal2", 1701.04, 2012.23],
+  ["TopMetal2", 2.00, 2092.23],
+  ["TopMetal2", 1701.04, 2092.23],
+  ["TopMetal2", 2.00, 2172.23],
+  ["TopMetal2", 1701.04, 2172.23],
+  ["TopMetal2", 2.00, 2252.23],
+  ["TopMetal2", 1701.04, 2252.23],
+]

@@ -1,0 +1,107 @@
+.PHONY: top_scan top_cts top_grt top_route top_final top_gds top_final_image top_backend top_signoff \
+  top_power_sources
+
+# SCAN
+
+$(TOP_DIR)/stamps/scan.sha: $(TOP_DIR)/04_place.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/top_scan.tcl $(TOP_DIR)/04_place.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/05_scan.odb: $(TOP_DIR)/stamps/scan.sha
+	@$(RUN) scan $(TOP_DIR) $@ $(TOP_DIR)/reports/scan_chains.txt -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_scan.tcl
+
+top_scan: $(TOP_DIR)/05_scan.odb
+
+# CLOCK TREES
+
+$(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/05_scan.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/top_cts.tcl flow/top_procs.tcl $(TOP_DIR)/05_scan.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/06_cts.odb: $(TOP_DIR)/stamps/cts.sha
+	@$(RUN) cts $(TOP_DIR) $@ $(TOP_DIR)/reports/cts_timing.rpt -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_cts.tcl
+
+top_cts: $(TOP_DIR)/06_cts.odb
+
+# GLOBAL ROUTE
+
+$(TOP_DIR)/stamps/grt.sha: $(TOP_DIR)/06_cts.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/top_grt.tcl flow/top_procs.tcl $(TOP_DIR)/06_cts.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/07_grt.odb: $(TOP_DIR)/stamps/grt.sha
+	@$(RUN) grt $(TOP_DIR) $@ $(TOP_DIR)/reports/grt_timing.rpt -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_grt.tcl
+
+top_grt: $(TOP_DIR)/07_grt.odb
+
+# DETAILED ROUTE
+
+$(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/07_grt.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/top_route.tcl $(TOP_DIR)/07_grt.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/08_route.odb: $(TOP_DIR)/stamps/route.sha
+	@$(RUN) route $(TOP_DIR) $@ $(TOP_DIR)/reports/route.txt -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_route.tcl
+
+top_route: $(TOP_DIR)/08_route.odb
+
+# FILL, NETLIST, CONSTRAINTS AND PARASITICS
+
+TOP_FINAL := $(addprefix $(TOP_DIR)/,final.odb final.def final.v final.sdc \
+  final_slow.spef final_typ.spef final_fast.spef reports/final_timing.rpt)
+
+$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_route.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/top_final.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sha
+	@$(RUN) final $(TOP_DIR) $(TOP_FINAL) -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_final.tcl
+
+$(filter-out %/final.odb,$(TOP_FINAL)): $(TOP_DIR)/final.odb
+
+top_final: $(TOP_DIR)/final.odb
+
+# GDS
+# The engine's GDS is merged when it exists. Without it the engines stay empty cells and the
+# stream says so.
+TOP_GDS_INPUTS := flow/top_gds.py $(TOP_DIR)/final.def $(TECH_DIR)/views.tcl $(ENGINE_DIR)/yvec_engine.lef \
+  $(PLATFORM)/sg13g2.map $(wildcard $(ENGINE_DIR)/final.gds)
+
+$(TOP_DIR)/stamps/gds.sha: $(TOP_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(TOP_GDS_INPUTS)
+
+$(TOP_DIR)/final.gds: $(TOP_DIR)/stamps/gds.sha
+	@$(RUN) gds $(TOP_DIR) $@ -- \
+	  $(PYTHON_EXE) flow/top_gds.py $(TECH_DIR)/views.tcl $(PLATFORM)/sg13g2.map $(TOP_DIR)/final.def $@ \
+	  $(ENGINE_DIR)/yvec_engine.lef $(ENGINE_DIR)/final.gds
+
+top_gds: $(TOP_DIR)/final.gds
+
+# PICTURE
+
+$(TOP_DIR)/stamps/final_image.sha: $(TOP_DIR)/final.odb FORCE
+	@$(STAMP) $@ flow/layout_image.py $(TOP_DIR)/final.def $(TECH_DIR)/views.tcl $(ENGINE_DIR)/yvec_engine.lef
+
+$(TOP_DIR)/final.png: $(TOP_DIR)/stamps/final_image.sha
+	@$(RUN) final_image $(TOP_DIR) $@ -- \
+	  env IMAGE_STAGE=final_image $(PYTHON_EXE) flow/layout_image.py $(TECH_DIR)/views.tcl $(TOP_DIR)/final.def $@ $(ENGINE_DIR)/yvec_engine.lef
+
+top_final_image: $(TOP_DIR)/final.png
+
+top_backend: top_gds top_final_image
+
+# IR-DROP FEED POINTS
+# Written for the [power] table of the sign-off configuration, which holds a copy.
+
+top_power_sources: $(TOP_DIR)/03_pdn.odb
+	TOP_ODB=$< OUT=$(TOP_DIR)/reports/power_sources.toml $(OPENROAD) flow/top_power_sources.tcl
+
+# SIGN-OFF
+# A whole run takes hours at the top, most of it in drc.
+top_signoff: top_gds
+	signoff run signoff/yvec_top.toml --out build/signoff/yvec_top -j 4

@@ -1,0 +1,206 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top_procs.tcl
+
+read_views [list $::env(ENGINE_LEF)]
+read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
+read_db $level_dir/05_scan.odb
+read_sdc $::env(SDC)
+set_timing_setup
+set block [ord::get_db_block]
+
+# CLOCK TRUNK
+# clk_core enters on the west edge, 700 um of channel away from its sinks, and no cell can
+# stand in the channel. Its port buffer sits in the west buffer strip and drives the channel
+# to a trunk buffer at the spine's edge, and the tree grows from there. Left to the tree
+# builder, the trunk and the delay buffers in it land in the channel and cannot be legalized.
+set engine_boxes [lmap name {u_engine0 u_engine1 u_engine2 u_engine3} {[$block findInst $name] getBBox}]
+set spine_west [tcl::mathfunc::max {*}[lmap box $engine_boxes {
+  expr {[$box xMax] < [[$block getDieArea] xMax] / 2 ? [$box xMax] : 0}}]]
+set spine_east [tcl::mathfunc::min {*}[lmap box $engine_boxes {
+  expr {[$box xMin] > [[$block getDieArea] xMax] / 2 ? [$box xMin] : [[$block getDieArea] xMax]}}]]
+set trunk_offset [expr {round(6.0 * $tech_dbu)}]
+set trunks 0
+foreach clock {clk_core clk_ring clk_ft} {
+  set port [$block findBTerm $clock]
+  set pin_box [$port getBBox]
+  if {[$pin_box xMin] >= $spine_west && [$pin_box xMax] <= $spine_east} { continue }
+  set west [expr {[$pin_box xMax] < $spine_west}]
+  set pin_x [expr {$west ? [$pin_box xMin] : [$pin_box xMax]}]
+  set edge_x [expr {$west ? $spine_west + $trunk_offset : $spine_east - $trunk_offset}]
+
+  set port_net [$port getNet]
+  set root_net [odb::dbNet_create $block ${clock}_root]
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  set trunk_net [odb::dbNet_create $block ${clock}_trunk]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] ${clock}_port_buffer]
+  set trunk_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] ${clock}_trunk_buffer]
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $trunk_net
+  [$trunk_buffer findITerm A] connect $trunk_net
+  [$trunk_buffer findITerm X] connect $root_net
+  $port_buffer setLocation $pin_x [$pin_box yMin]
+  $trunk_buffer setLocation $edge_x [$pin_box yMin]
+  foreach inst [list $port_buffer $trunk_buffer] { $inst setPlacementStatus PLACED }
+  incr trunks
+}
+global_connect
+detailed_placement
+puts "clock trunks built: $trunks"
+
+# CLOCK TREES
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
+# sinks. The engines' clk_core pins are sinks with the insertion delay that their timing
+# model gives, and the tree builder delays the top's registers to match it. The registers at
+# the engine ports then see the same edge as the engines' own registers.
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $cells_clock_buffers -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
+  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 50 -distance_between_buffers 100 -dont_use_dummy_load -repair_clock_nets
+
+# WIDE CLOCK NETS
+# Where a gated group stands in a narrow strip, the builder skips the short middle levels and
+# one buffer drives 16 leaf buffers. Each extra group of 8 loads, taken in order along the
+# strip, moves to a copy of that buffer on the same input, so the branch keeps its depth.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+set copies 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $cells_clock_buffers [[$inst getMaster] getName]] < 0} { continue }
+  set output_net [[$inst findITerm X] getNet]
+  if {$output_net == "NULL" || [$output_net getSigType] != "CLOCK" || [llength [input_loads $output_net]] <= 8} { continue }
+  set input_net [[$inst findITerm A] getNet]
+  set loads {}
+  foreach iterm [input_loads $output_net] {
+    set box [$iterm getBBox]
+    lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  set spread_x [expr {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 1}]] - [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 1}]]}]
+  set spread_y [expr {[tcl::mathfunc::max {*}[lmap load $loads {lindex $load 2}]] - [tcl::mathfunc::min {*}[lmap load $loads {lindex $load 2}]]}]
+  set loads [lsort -integer -index [expr {$spread_y > $spread_x ? 2 : 1}] $loads]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  if {[llength [input_loads $input_net]] + $groups - 1 > 8} {
+    error "[$inst getName] drives [llength $loads] loads and its input net has no room for copies"
+  }
+  for {set group 1} {$group < $groups} {incr group} {
+    incr copies
+    set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_copy_$copies]
+    set copy_net [odb::dbNet_create $block clknet_copy_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $input_net
+    [$copy findITerm X] connect $copy_net
+    set members [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+  }
+}
+puts "clock buffers copied to keep a fanout of 8: $copies"
+global_connect
+clear_channels
+detailed_placement
+
+# Port budgets count from the registers' mean clock arrival, so the constraints are read
+# again once the tree exists.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -setup -digits 3 > $level_dir/reports/cts_skew.rpt
+report_clock_skew -hold -digits 3 >> $level_dir/reports/cts_skew.rpt
+
+# ENGINE ALIGNMENT
+# An engine's registers see the arrival at its clk_core pin plus the insertion delay of its
+# own tree, which its timing model gives as the clock tree path of that pin.
+proc insertion_delay {lib_file kind} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "$lib_file gives no $kind clock tree path"
+  }
+  return $value
+}
+set file [open $level_dir/reports/cts_latency.rpt w]
+puts $file [format "%-6s %-10s %-10s %-10s %-10s %s" corner registers pin insertion engine difference]
+foreach {corner lib kind edge} [list slow $::env(ENGINE_LIB_SLOW) max arrival_max_rise fast $::env(ENGINE_LIB_FAST) min arrival_min_rise] {
+  set pins [get_pins {u_engine0/clk_core u_engine1/clk_core u_engine2/clk_core u_engine3/clk_core}]
+  set pin_mean [expr {[tcl::mathop::+ {*}[lmap pin $pins {get_property $pin $edge}]] / 4.0}]
+  set insertion [insertion_delay $lib $kind]
+  set registers [mean_clock_arrival clk_core $corner]
+  puts $file [format "%-6s %-10.3f %-10.3f %-10.3f %-10.3f %.3f" $corner $registers $pin_mean $insertion \
+    [expr {$pin_mean + $insertion}] [expr {$pin_mean + $insertion - $registers}]]
+}
+close $file
+puts [exec cat $level_dir/reports/cts_latency.rpt]
+
+proc slack_line {label} {
+  return [format "%-28s setup %7.3f ns  tns %9.3f ns  hold %7.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+set summary [list [slack_line "tree built"]]
+
+# CLOCK NET FANOUT
+set wide {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} { continue }
+  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$loads > 8} { lappend wide "[$net getName] ($loads)" }
+}
+if {[llength $wide] > 0} { error "clock nets over a fanout of 8: [join [lrange $wide 0 9] {, }]" }
+
+# TIMING REPAIR
+# Setup keeps a margin for the drift to global route. Hold is repaired at the fast corner
+# with a margin that covers the change to extracted parasitics.
+# The wire from each pin to its port buffer is kept as it is. Hold repair would otherwise put
+# its delay cells at the pin, in the full buffer strip at the die edge, rather than in the
+# spine before the register.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
+}
+repair_design
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+lappend summary [slack_line "setup repaired"]
+repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
+lappend summary [slack_line "hold repaired"]
+global_connect
+
+# LEGALIZE
+clear_channels
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+check_macros
+
+# REPORTS
+estimate_parasitics -placement
+lappend summary [slack_line "legalized"]
+set report $level_dir/reports/cts_timing.rpt
+set file [open $report w]
+puts $file "stage: clock tree (placement parasitics, propagated clocks, 5% OCV)"
+puts $file [join $summary "\n"]
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $level_dir/reports/cts_hold.rpt
+report_cts -out_file $level_dir/reports/cts_tree.rpt
+report_design_area
+puts [join $summary "\n"]
+
+finish_stage cts $level_dir/06_cts.odb yvec_engine

@@ -1,0 +1,153 @@
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top_procs.tcl
+
+read_views [list $::env(ENGINE_LEF)]
+read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
+read_db $level_dir/06_cts.odb
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_timing_setup
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster $cells_antenna]
+
+# ANTENNA PROTECTION AT THE ENGINE EDGE
+# The engines' abstract states no gate area, so the router cannot see that a net ending on an
+# engine pin charges a gate inside it, nor that a net the engine drives ends on a long wire
+# that it cannot discharge. Each engine input gets a diode at the spine edge in front of its
+# pin, and each gate that an engine output drives gets one beside it.
+proc add_diode {net x y} {
+  global block diode_master diode_count
+  incr diode_count
+  set diode [odb::dbInst_create $block $diode_master engine_diode_$diode_count]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+}
+
+proc has_diode {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] == $::cells_antenna} { return 1 }
+  }
+  return 0
+}
+
+# Nets that already carry a diode are left alone, so the same pass tops up after repair.
+proc protect_engine_pins {} {
+  global block tech_dbu
+  set reach [expr {round(6.0 * $tech_dbu)}]
+  foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set engine [$block findInst $name]
+    set engine_box [$engine getBBox]
+    set edge_x [expr {[$engine getOrient] == "MY" ? [$engine_box xMax] + $reach : [$engine_box xMin] - $reach}]
+    foreach iterm [$engine getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND} || [has_diode $net]} { continue }
+      if {[$iterm getIoType] == "INPUT"} {
+        set pin_box [$iterm getBBox]
+        add_diode $net $edge_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+        continue
+      }
+      foreach load [$net getITerms] {
+        set load_inst [$load getInst]
+        if {[$load getIoType] != "INPUT" || [[$load_inst getMaster] isBlock]} { continue }
+        add_diode $net {*}[$load_inst getLocation]
+      }
+    }
+  }
+}
+
+set diode_count 0
+protect_engine_pins
+puts "antenna diodes at the engine edge: $diode_count"
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ROUTING LAYERS
+# Signals route on Metal2 to TopMetal1, TopMetal2 carries power only. The derates are low for
+# this kit because the spine is sized by its vertical wiring: at 0.5 on Metal2 the middle of
+# the spine overflowed, and at 0.3 (0.15 on Metal3) some edges still overflowed where the
+# channels open into the spine.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+set_global_routing_layer_adjustment Metal2 0.25
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+
+# GLOBAL ROUTE
+# The router stops on any overflow that its congestion iterations leave, so a stage that
+# passes has none. Its congestion report keeps the edges that overflowed before them. Ten
+# iterations are enough: twenty ended no better.
+proc congested_edges {report} {
+  if {![file exists $report]} { return 0 }
+  set handle [open $report]
+  set count [regexp -all {violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+global_route -congestion_iterations 10 -verbose -congestion_report_file $level_dir/reports/grt_congestion.rpt
+set first_edges [congested_edges $level_dir/reports/grt_congestion.rpt]
+
+proc slack_line {label} {
+  return [format "%-28s setup %7.3f ns  tns %9.3f ns  hold %7.3f ns" $label \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+}
+estimate_parasitics -global_routing
+set summary [list [slack_line "global route"]]
+
+# REPAIR ON GLOBAL-ROUTE PARASITICS
+# Global-route parasitics read setup worse than extraction does, so 0.1 ns of margin is kept
+# here against 0.3 ns after the tree.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.1 -skip_buffer_removal
+repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+protect_engine_pins
+puts "antenna diodes at the engine edge after repair: $diode_count"
+global_connect
+clear_channels
+detailed_placement
+global_route -end_incremental -congestion_report_file $level_dir/reports/grt_congestion_repaired.rpt
+set repaired_edges [congested_edges $level_dir/reports/grt_congestion_repaired.rpt]
+estimate_parasitics -global_routing
+lappend summary [slack_line "repaired"]
+
+# ANTENNAS
+# The port nets were held as they are for timing repair. Antenna repair may need a diode on
+# them, so they are released here, after the last timing repair.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net != "NULL" && [$net isDoNotTouch]} { $net setDoNotTouch 0 }
+}
+repair_antennas $cells_antenna -iterations 5 -ratio_margin 30
+global_connect
+check_placement -verbose
+estimate_parasitics -global_routing
+lappend summary [slack_line "antennas repaired"]
+
+# The diodes at the engine edge must have followed their nets through every repair.
+set bare {}
+foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND} || [has_diode $net]} { continue }
+    lappend bare "$name/[[$iterm getMTerm] getName]"
+  }
+}
+if {[llength $bare] > 0} { error "engine pins whose net has no diode: [join [lrange $bare 0 9] {, }]" }
+
+# REPORTS
+set report $level_dir/reports/grt_timing.rpt
+set file [open $report w]
+puts $file "stage: global route (global-route parasitics, propagated clocks, 5% OCV)"
+puts $file "overflow 0 (gcell edges overflowed before the congestion iterations: $first_edges, in the incremental route after repair: $repaired_edges)"
+puts $file [join $summary "\n"]
+close $file
+report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 3 > $level_dir/reports/grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_design_area
+puts [join $summary "\n"]
+
+finish_stage grt $level_dir/07_grt.odb yvec_engine

@@ -1,0 +1,32 @@
+# The channels' placement blockages and the engines leave no legal site within reach of the
+# legalizer. A buffer or delay cell that repair puts midway along a wire across them is moved
+# to the spine end of that wire, next to the register that it serves.
+proc clear_channels {} {
+  set block [ord::get_db_block]
+  set reach [expr {round(6.0 * [$block getDbUnitsPerMicron])}]
+  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set boxes {}
+  foreach blockage [$block getBlockages] { lappend boxes [$blockage getBBox] }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend boxes [$inst getBBox] }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[$inst isFixed] || [[$inst getMaster] isBlock]} { continue }
+    set inst_box [$inst getBBox]
+    set x [expr {([$inst_box xMin] + [$inst_box xMax]) / 2}]
+    set y [expr {([$inst_box yMin] + [$inst_box yMax]) / 2}]
+    foreach box $boxes {
+      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} { continue }
+      if {[$box xMax] < $centre} {
+        set new_x [expr {[$box xMax] + $reach}]
+      } else {
+        set new_x [expr {[$box xMin] - $reach - [$inst_box getDX]}]
+      }
+      $inst setLocation $new_x [$inst_box yMin]
+      incr moved
+      break
+    }
+  }
+  puts "cells moved out of the channels and off the engines: $moved"
+}
