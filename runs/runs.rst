@@ -59,3 +59,13 @@ this folder under the run's name.
      - 0
      - 0
      - -
+   * - r04
+     - 596d87c
+     - yvec_top
+     - detailed route
+     - +0.469 (global route)
+     - 0
+     - +0.100 (global route)
+     - 0
+     - 0
+     - 3,907,557 die (84% at start, engines counted)
