@@ -63,6 +63,22 @@ With the views of the routed engine the paths into the engines meet (the
 reset path to ``u_engine0/rst_core_n`` has 2.85 ns at global route), where the
 placed engine's views of r01 gave -2.26 ns.
 
-Not run yet: fill, extraction, GDS and the top's sign-off, flat timing and the
-correlation checks at the top. The picture ``r04_top_place.png`` is written by
+Fill, extraction and the GDS then ran (``make top_backend``). After
+extraction the top misses setup at the slow corner by 0.628 ns (TNS
+-1.417 ns) on the output merge, while hold holds (+0.080 ns fast, +0.304 ns
+slow)::
+
+    Startpoint: u_output_merge.landing_valid[3]_reg
+    Endpoint: m_axis_tdata[3]_reg
+       7    0.177    1.111    1.180    4.199 ^ u_output_merge.landing_valid[3]_reg/Q
+                                      -0.628   slack (VIOLATED)
+
+The launching register's clock arrives at 3.02 ns and the capturing one's at
+2.60 ns, and the landing valid drives 177 fF with a 1.11 ns slew, so the path
+loses 0.42 ns to skew and about 0.8 ns to one overloaded net. Global route had
+read +0.47 ns on the same paths. This is the next fix, at the clock tree and
+the merge's valid fan-out.
+
+Not run yet: the top's sign-off, flat timing and the correlation checks at the
+top. The picture ``r04_top_place.png`` is written by
 ``flow/layout_image.py`` from the placed top.
