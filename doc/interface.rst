@@ -237,9 +237,7 @@ victim line ``v`` the disturbers are indexed ``j = 0..6``, where disturber ``j``
 is line ``j`` if ``j < v`` and line ``j + 1`` otherwise. ``t[v][k][j]`` is the
 12-bit two's-complement tap for victim ``v``, lag ``k`` (0 to 3) and disturber
 ``j``, with 11 fraction bits, taken from the set that is live for the vector.
-The result is
-
-.. code-block:: none
+The result is::
 
    acc = x[n][v] * 2^11 + sum over k = 0..3, j = 0..6 of t[v][k][j] * x[n-k][d(v,j)]
    y[n][v] = saturate16( floor((acc + 2^10) / 2^11) )
