@@ -54,10 +54,12 @@ puts "clock trunks built: $trunks"
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
 # sinks. The engines' clk_core pins are sinks with the insertion delay that their timing
 # model gives, and the tree builder delays the top's registers to match it. The registers at
-# the engine ports then see the same edge as the engines' own registers.
+# the engine ports then see the same edge as the engines' own registers. Leaf buffers are
+# sg13g2_buf_8: with sg13g2_buf_4 two clock pins reached 160 ps of slew at the typical
+# corner, over the 150 ps that sign-off allows.
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cells_clock_buffers -root_buf sg13g2_buf_16 -tree_buf sg13g2_buf_8 \
-  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_buffer sg13g2_buf_8 -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 50 -distance_between_buffers 100 -dont_use_dummy_load -repair_clock_nets
 
 # WIDE CLOCK NETS
@@ -174,7 +176,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
 }
-repair_design
+repair_design -slew_margin 30 -cap_margin 20
 repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 lappend summary [slack_line "setup repaired"]
 repair_timing -hold -hold_margin 0.1 -skip_buffer_removal

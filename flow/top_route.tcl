@@ -14,7 +14,7 @@ detailed_route -output_drc $level_dir/reports/route_drc.rpt -drc_report_iter_ste
   -save_guide_updates -verbose 1
 
 proc marker_count {report} {
-  if {![file exists $report]} { return 0 }
+  if {![file exists $report]} { error "the router wrote no marker report $report" }
   set handle [open $report]
   set count [regexp -all -line {^violation type:} [read $handle]]
   close $handle
