@@ -1,15 +1,15 @@
 name,figure,value
 yvec_engine,bench_latency_cycles,45
 yvec_engine,bench_vector_interval_cycles,32.25
-yvec_engine,cell_area_um2,299536
+yvec_engine,cell_area_um2,299772
 yvec_engine,core_area_um2,760747
 yvec_engine,die_area_um2,781910
 yvec_engine,excepted_endpoints,0
 yvec_engine,exceptions,2
-yvec_engine,hold_slack_ns,0.045515
+yvec_engine,hold_slack_ns,0.088677
 yvec_engine,period_ns,7.5
-yvec_engine,power_mw,23.8227
-yvec_engine,setup_slack_ns,0.68095
+yvec_engine,power_mw,23.937
+yvec_engine,setup_slack_ns,0.514602
 yvec_engine,synth_cells,16069
 yvec_engine,timed_endpoints,14290
-yvec_engine,wire_length_um,790574
+yvec_engine,wire_length_um,794189
