@@ -55,7 +55,7 @@ TOP_FINAL := $(addprefix $(TOP_DIR)/,final.odb final.def final.v final.sdc \
   final_slow.spef final_typ.spef final_fast.spef reports/final_timing.rpt)
 
 $(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_final.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sha

@@ -112,6 +112,66 @@ foreach inst [$block getInsts] {
   }
 }
 puts "clock buffers copied to keep a fanout of 8: $copies"
+
+# LONG CLOCK NETS
+# The builder leaves a few branch nets whose register loads stand far from their driver: on
+# the first routed top, clknet_5_10_0 and clknet_5_24_0 of clk_core reached four port
+# registers each 450 to 730 um away, and those pins read 202 ps of clock slew at the typical
+# corner, over the 150 ps that sign-off allows. Register and clock-gate clock pins more than
+# 150 um from their driver move to a chain of sg13g2_buf_8 repeaters, at most 250 um apart, on
+# the line from the driver to the loads' centre; the last repeater stands at that centre. The
+# tree's branch nets between buffers keep their wires. The timing repair below sees the added
+# delay.
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set far_reach [expr {150 * $tech_dbu}]
+set repeater_step [expr {250.0 * $tech_dbu}]
+set repeaters 0
+set long_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] != "CLOCK"} { continue }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} { set driver $iterm }
+  }
+  if {$driver == "NULL"} { continue }
+  lassign [pin_centre $driver] driver_x driver_y
+  set far {}
+  foreach iterm [input_loads $net] {
+    if {[[$iterm getMTerm] getName] != "CLK"} { continue }
+    lassign [pin_centre $iterm] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} { lappend far [list $iterm $x $y] }
+  }
+  if {[llength $far] == 0} { continue }
+  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
+  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
+  set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  set count [expr {max(1, int(ceil($length / $repeater_step)))}]
+  set feed $net
+  for {set step 1} {$step <= $count} {incr step} {
+    incr repeaters
+    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_repeater_$repeaters]
+    set repeater_net [odb::dbNet_create $block clknet_repeater_$repeaters]
+    $repeater_net setSigType CLOCK
+    [$repeater findITerm A] connect $feed
+    [$repeater findITerm X] connect $repeater_net
+    set x [expr {round($driver_x + ($centre_x - $driver_x) * double($step) / $count)}]
+    set y [expr {round($driver_y + ($centre_y - $driver_y) * double($step) / $count)}]
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    set feed $repeater_net
+  }
+  foreach load $far {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  lappend long_nets "[$net getName] ([llength $far] loads, [format %.0f [expr {$length / $tech_dbu}]] um, $count repeaters)"
+}
+puts "long clock nets given repeaters: [llength $long_nets]"
+foreach line $long_nets { puts "  $line" }
 global_connect
 clear_channels
 detailed_placement
@@ -193,6 +253,7 @@ check_macros
 # REPORTS
 estimate_parasitics -placement
 lappend summary [slack_line "legalized"]
+lappend summary [clock_pin_slew]
 set report $level_dir/reports/cts_timing.rpt
 set file [open $report w]
 puts $file "stage: clock tree (placement parasitics, propagated clocks, 5% OCV)"

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top_procs.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
@@ -51,6 +52,7 @@ foreach {scene delay label} {slow max setup fast max setup slow min hold fast mi
   puts $file [format "%-5s %-6s worst %7.3f ns" $scene $label [worst_slack $scene $delay]]
 }
 puts $file [format "setup tns %.3f ns" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+puts $file [clock_pin_slew]
 close $file
 report_checks -path_delay max -scenes slow -group_path_count 1 -format end >> $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 3 >> $report

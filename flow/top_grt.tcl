@@ -127,6 +127,7 @@ global_connect
 check_placement -verbose
 estimate_parasitics -global_routing
 lappend summary [slack_line "antennas repaired"]
+lappend summary [clock_pin_slew]
 
 # The diodes at the engine edge must have followed their nets through every repair.
 set bare {}

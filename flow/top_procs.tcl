@@ -30,3 +30,16 @@ proc clear_channels {} {
   }
   puts "cells moved out of the channels and off the engines: $moved"
 }
+
+# The largest slew at a register clock pin over the loaded corners (the slow one gives it),
+# with its pin. Sign-off allows 150 ps at the typical corner, which is about 200 ps at the
+# slow corner.
+proc clock_pin_slew {} {
+  set worst 0.0
+  set worst_pin none
+  foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} { set worst $slew; set worst_pin [get_full_name $pin] }
+  }
+  return [format "worst clock-pin slew %.3f ns at %s" $worst $worst_pin]
+}
