@@ -93,7 +93,7 @@ $(TOP_DIR)/final.png: $(TOP_DIR)/stamps/final_image.sha
 
 top_final_image: $(TOP_DIR)/final.png
 
-top_backend: top_gds top_final_image
+top_backend: top_gds top_final_image top_views
 
 # IR-DROP FEED POINTS
 # Written for the [power] table of the sign-off configuration, which holds a copy.
@@ -105,3 +105,23 @@ top_power_sources: $(TOP_DIR)/03_pdn.odb
 # A whole run takes hours at the top, most of it in drc.
 top_signoff: top_gds
 	signoff run signoff/yvec_top.toml --out build/signoff/yvec_top -j 4
+
+# HAND-OFF VIEWS
+# LEF abstract and Liberty at each corner for the chip, written from the routed top.
+TOP_VIEWS := $(TOP_DIR)/yvec_top.lef $(TOP_DIR)/yvec_top_slow.lib $(TOP_DIR)/yvec_top_typ.lib \
+  $(TOP_DIR)/yvec_top_fast.lib
+
+$(TOP_DIR)/stamps/views.sha: $(TOP_DIR)/final.odb FORCE
+	@$(STAMP) $@ $(COMMON) flow/top_abstract.tcl flow/top_abstract.sh $(TOP_FINAL) $(ENGINE_VIEWS) \
+	  $(TOP_SDC_FILES) -- "$(TOOLS)"
+
+$(TOP_DIR)/reports/views.txt: $(TOP_DIR)/stamps/views.sha
+	@$(RUN) views $(TOP_DIR) $@ $(TOP_VIEWS) -- \
+	  env $(STAGE_ENV) ENGINE_DIR=$(ENGINE_DIR) ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef LEVEL_DIR=$(TOP_DIR) \
+	  SDC=$(TOP_SDC) $(SHELL) flow/top_abstract.sh
+
+$(filter-out %.lef,$(TOP_VIEWS)): $(TOP_DIR)/reports/views.txt
+$(TOP_DIR)/yvec_top.lef: $(TOP_DIR)/reports/views.txt
+
+top_views: $(TOP_DIR)/reports/views.txt
+.PHONY: top_views

@@ -118,10 +118,11 @@ puts "clock buffers copied to keep a fanout of 8: $copies"
 # the first routed top, clknet_5_10_0 and clknet_5_24_0 of clk_core reached four port
 # registers each 450 to 730 um away, and those pins read 202 ps of clock slew at the typical
 # corner, over the 150 ps that sign-off allows. Register and clock-gate clock pins more than
-# 150 um from their driver move to a chain of sg13g2_buf_8 repeaters, at most 250 um apart, on
-# the line from the driver to the loads' centre; the last repeater stands at that centre. The
-# tree's branch nets between buffers keep their wires. The timing repair below sees the added
-# delay.
+# 150 um from their driver move to chains of sg13g2_buf_8 repeaters, at most 250 um apart, on
+# the line from the driver to each load group's centre; the last repeater stands at that
+# centre. The tree's branch nets between buffers keep their wires. The timing repair below
+# sees the added delay. With one chain for all far loads of a net, the second routed top still
+# read 163 ps at one register, whose net joined loads 1,150 um apart.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -145,32 +146,51 @@ foreach net [$block getNets] {
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} { lappend far [list $iterm $x $y] }
   }
   if {[llength $far] == 0} { continue }
-  set centre_x [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 1}]] / [llength $far]}]
-  set centre_y [expr {[tcl::mathop::+ {*}[lmap load $far {lindex $load 2}]] / [llength $far]}]
-  set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-  set count [expr {max(1, int(ceil($length / $repeater_step)))}]
-  set feed $net
-  for {set step 1} {$step <= $count} {incr step} {
-    incr repeaters
-    set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_repeater_$repeaters]
-    set repeater_net [odb::dbNet_create $block clknet_repeater_$repeaters]
-    $repeater_net setSigType CLOCK
-    [$repeater findITerm A] connect $feed
-    [$repeater findITerm X] connect $repeater_net
-    set x [expr {round($driver_x + ($centre_x - $driver_x) * double($step) / $count)}]
-    set y [expr {round($driver_y + ($centre_y - $driver_y) * double($step) / $count)}]
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus PLACED
-    set feed $repeater_net
-  }
+  # Far loads on opposite sides of the driver would pull one chain to a centre that serves
+  # neither, so they form groups, each within 150 um of its first member, and each group gets
+  # a chain of its own.
+  set groups {}
   foreach load $far {
-    set iterm [lindex $load 0]
-    $iterm disconnect
-    $iterm connect $feed
+    lassign $load iterm x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_reach} {
+        lset groups $index [concat [lindex $groups $index] [list $load]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} { lappend groups [list $load] }
   }
-  lappend long_nets "[$net getName] ([llength $far] loads, [format %.0f [expr {$length / $tech_dbu}]] um, $count repeaters)"
+  foreach group $groups {
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+    set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    set count [expr {max(1, int(ceil($length / $repeater_step)))}]
+    set feed $net
+    for {set step 1} {$step <= $count} {incr step} {
+      incr repeaters
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_repeater_$repeaters]
+      set repeater_net [odb::dbNet_create $block clknet_repeater_$repeaters]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm X] connect $repeater_net
+      set x [expr {round($driver_x + ($centre_x - $driver_x) * double($step) / $count)}]
+      set y [expr {round($driver_y + ($centre_y - $driver_y) * double($step) / $count)}]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      set feed $repeater_net
+    }
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    lappend long_nets "[$net getName] ([llength $group] loads, [format %.0f [expr {$length / $tech_dbu}]] um, $count repeaters)"
+  }
 }
-puts "long clock nets given repeaters: [llength $long_nets]"
+puts "load groups given repeaters: [llength $long_nets]"
 foreach line $long_nets { puts "  $line" }
 global_connect
 clear_channels
