@@ -13,8 +13,10 @@ Views
 ``make engine_gds engine_views`` builds the engine's GDS, LEF abstract and
 Liberty views from the routed engine, and ``make top_gds`` the top's GDS. The
 netlist and the parasitics come from the sign-off run of each level
-(``make signoff``). The top's own LEF abstract and Liberty views are not
-written by the flow yet.
+(``make signoff``). ``make top_views`` writes the top's LEF abstract
+(``yvec_top.lef``) and a Liberty model at each corner (``yvec_top_slow.lib``,
+``yvec_top_typ.lib``, ``yvec_top_fast.lib``) from the routed top, each corner
+in a session of its own, with port drivers and derates left to the chip.
 
 .. list-table::
    :header-rows: 1
@@ -181,5 +183,7 @@ contents, so the processor reloads the taps after a scan test.
 Status
 ------
 
-The block is not signed off yet; see the README's table of targets and the open
+Both levels pass sign-off (run r05): ``SIGNOFF PASS`` for the engine and the
+top, from a clean checkout of commit b2cfe1e built by ``make signoff``. The
+project's correlation check still fails at both levels; see the README's open
 items.

@@ -485,11 +485,12 @@ We therefore stand the die on its long side.
 - The spine is 237 x 2,258 um = 0.535 mm2. The 12,000 cells of the top at the
   engine's average of 15.4 um2 take about 185,000 um2 (estimate), 35% of it.
 
-The implemented floorplan (run r01) keeps the spine at 250.08 um, which gives
-room for the spine's 660 crossing signals, and takes the engine height from the
-netlist. The die is 2 x 696.48 + 250.08 = 1,643.04 um wide and
-2 x 1,122.66 + 49.14 = 2,294.46 um high, 1.396:1, with channels of 49.14 um
-(13 rows of 3.78 um).
+The first implemented floorplan (run r01) kept the spine at 250.08 um and took
+the engine height from the netlist. Global routing of the top then overflowed
+in the spine (run r04), and the spine was widened to 310.08 um. The die is
+2 x 696.48 + 310.08 = 1,703.04 um wide and 2 x 1,122.66 + 49.14 = 2,294.46 um
+high, 1.347:1 (against about 1.4:1), with channels of 49.14 um (13 rows of
+3.78 um). Both levels passed sign-off on this floorplan (run r05).
 
 Routing tracks
 ~~~~~~~~~~~~~~

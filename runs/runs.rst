@@ -69,3 +69,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,907,557 die (84% at start, engines counted)
+   * - r05
+     - 2374352
+     - yvec_engine
+     - sign-off: PASS
+     - +0.515
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 299,772 cells (58%)
+   * - r05
+     - 7584dcf
+     - yvec_top
+     - sign-off: PASS
+     - +0.156
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 3,907,557 die (85.6%, engines counted)
