@@ -42,14 +42,18 @@ KIT_FILES := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef 
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_typ_1p20V_25C.lib \
   $(SRAM_VIEWS)/lib/RM_IHPSG13_1P_256x48_c2_bm_bist_fast_1p32V_m55C.lib
 
-TECH_FILES := $(addprefix $(TECH_DIR)/,views.tcl layers.tcl tracks.tcl rc.tcl cells.tcl)
-COMMON := flow/common.tcl $(TECH_FILES)
+TECH_FILES := $(addprefix $(TECH_DIR)/,views.tcl layers.tcl tracks.tcl rc_yvec_engine.tcl rc_yvec_top.tcl cells.tcl)
+# Each level's stages read the wire RC of that level only, so a change to the other level's
+# figures leaves them as they are.
+TECH_SHARED := $(filter-out $(TECH_DIR)/rc_%,$(TECH_FILES))
+ENGINE_COMMON := flow/common.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_engine.tcl
+TOP_COMMON := flow/common.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_top.tcl
 STAGE_ENV = THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow
 
-.PHONY: all tech engine top ci-flow FORCE \
+.PHONY: all tech rc-wiring engine top ci-flow FORCE \
   engine_synth engine_floorplan engine_pdn engine_place engine_image engine_abstract \
   top_synth top_floorplan top_pdn top_place top_image clean_flow \
-  ci signoff check-floorplan-engine check-floorplan-top reset-paths
+  ci signoff check-floorplan-engine check-floorplan-top reset-paths handoff
 
 all: engine top
 
@@ -59,7 +63,7 @@ all: engine top
 # TECHNOLOGY
 
 $(TECH_DIR)/stamps/tech.sha: FORCE
-	@$(STAMP) $@ flow/tech.tcl $(KIT_FILES) -- "$(TOOLS)"
+	@$(STAMP) $@ flow/tech.tcl flow/rc_wiring.tcl $(KIT_FILES) -- "$(TOOLS)"
 
 $(TECH_DIR)/cells.tcl: $(TECH_DIR)/stamps/tech.sha
 	@$(RUN) tech $(TECH_DIR) $(TECH_FILES) -- \
@@ -69,11 +73,24 @@ $(filter-out $(TECH_DIR)/cells.tcl,$(TECH_FILES)): $(TECH_DIR)/cells.tcl
 
 tech: $(TECH_DIR)/cells.tcl
 
+# The wiring measured on routed levels, from which the tech stage derives each level's wire RC.
+# It is committed, and remade from the current routed databases only on request, naming the run.
+RC_WIRING_RUN ?= $(error name the run of the routed databases, e.g. RC_WIRING_RUN=r06)
+rc-wiring: $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb
+	@mkdir -p $(BUILD)/wiring
+	@echo "set rc_wiring {}" > $(BUILD)/wiring/rc_wiring.tcl
+	@for level in yvec_engine yvec_top; do \
+	  ODB=$(BUILD)/$$level/final.odb OUTPUT=$(BUILD)/wiring/$$level.txt $(OPENROAD) scripts/wiring_dump.tcl && \
+	  python3 scripts/wiring_pattern.py $(BUILD)/wiring/$$level.txt $$level "run $(RC_WIRING_RUN)" \
+	    >> $(BUILD)/wiring/rc_wiring.tcl || exit 1; \
+	done
+	cp $(BUILD)/wiring/rc_wiring.tcl flow/rc_wiring.tcl
+
 # ENGINE
 
 $(ENGINE_DIR)/stamps/synth.sha: $(TECH_DIR)/cells.tcl FORCE
 	@test -n "$(ENGINE_FILES)" || { echo "no RTL for yvec_engine" >&2; exit 1; }
-	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(ENGINE_FILES) $(TECH_FILES) \
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(ENGINE_FILES) $(TECH_SHARED) \
 	  -- "$(TOOLS)" "LANES=$(LANES)" "PERIOD=$(SYNTH_PERIOD_NS)" "FILES=$(ENGINE_FILES)"
 
 $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/stamps/synth.sha
@@ -83,7 +100,7 @@ $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/stamps/synth.sha
 	  yosys -q -l $(ENGINE_DIR)/logs/synth.yosys.log -c flow/synth.tcl
 
 $(ENGINE_DIR)/stamps/floorplan.sha: $(ENGINE_DIR)/synth.v FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_floorplan.tcl $(ENGINE_DIR)/synth.v $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_floorplan.tcl $(ENGINE_DIR)/synth.v $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/02_floorplan.odb: $(ENGINE_DIR)/stamps/floorplan.sha
@@ -91,14 +108,14 @@ $(ENGINE_DIR)/02_floorplan.odb: $(ENGINE_DIR)/stamps/floorplan.sha
 	  env $(STAGE_ENV) LEVEL_DIR=$(ENGINE_DIR) SDC=$(ENGINE_SDC) $(OPENROAD) flow/engine_floorplan.tcl
 
 $(ENGINE_DIR)/stamps/pdn.sha: $(ENGINE_DIR)/02_floorplan.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_pdn.tcl $(ENGINE_DIR)/02_floorplan.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_pdn.tcl $(ENGINE_DIR)/02_floorplan.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/03_pdn.odb: $(ENGINE_DIR)/stamps/pdn.sha
 	@$(RUN) pdn $(ENGINE_DIR) $@ -- \
 	  env $(STAGE_ENV) LEVEL_DIR=$(ENGINE_DIR) $(OPENROAD) flow/engine_pdn.tcl
 
 $(ENGINE_DIR)/stamps/place.sha: $(ENGINE_DIR)/03_pdn.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_place.tcl $(ENGINE_DIR)/03_pdn.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_place.tcl $(ENGINE_DIR)/03_pdn.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/04_place.odb: $(ENGINE_DIR)/stamps/place.sha
@@ -123,7 +140,7 @@ ifeq ($(ENGINE_VIEW_STAGE),final)
 $(ENGINE_VIEWS): $(ENGINE_DIR)/reports/views.txt
 else
 $(ENGINE_DIR)/stamps/abstract.sha: $(ENGINE_DIR)/04_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_abstract.tcl $(ENGINE_DIR)/04_place.odb $(ENGINE_SDC_FILES) -- "$(TOOLS)"
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_abstract.tcl $(ENGINE_DIR)/04_place.odb $(ENGINE_SDC_FILES) -- "$(TOOLS)"
 
 $(ENGINE_DIR)/yvec_engine.lef: $(ENGINE_DIR)/stamps/abstract.sha
 	@$(RUN) abstract $(ENGINE_DIR) $(ENGINE_VIEWS) -- \
@@ -144,7 +161,7 @@ engine: engine_place engine_image engine_abstract
 
 $(TOP_DIR)/stamps/synth.sha: $(TECH_DIR)/cells.tcl FORCE
 	@test -n "$(TOP_FILES)" || { echo "no RTL for yvec_top" >&2; exit 1; }
-	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(TOP_FILES) $(ENGINE_FILES) $(TECH_FILES) \
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(TOP_FILES) $(ENGINE_FILES) $(TECH_SHARED) \
 	  -- "$(TOOLS)" "PERIOD=$(SYNTH_PERIOD_NS)" "FILES=$(TOP_FILES)" "ENGINE=$(ENGINE_FILES)"
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sha
@@ -157,7 +174,7 @@ TOP_ENGINE = ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef ENGINE_LIB_SLOW=$(ENGINE_D
   ENGINE_LIB_FAST=$(ENGINE_DIR)/yvec_engine_fast.lib
 
 $(TOP_DIR)/stamps/floorplan.sha: $(TOP_DIR)/synth.v $(ENGINE_VIEWS) FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_floorplan.tcl $(TOP_DIR)/synth.v $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_floorplan.tcl $(TOP_DIR)/synth.v $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/02_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha
@@ -165,7 +182,7 @@ $(TOP_DIR)/02_floorplan.odb: $(TOP_DIR)/stamps/floorplan.sha
 	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_floorplan.tcl
 
 $(TOP_DIR)/stamps/pdn.sha: $(TOP_DIR)/02_floorplan.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_pdn.tcl $(TOP_DIR)/02_floorplan.odb $(ENGINE_DIR)/yvec_engine.lef \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_pdn.tcl $(TOP_DIR)/02_floorplan.odb $(ENGINE_DIR)/yvec_engine.lef \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/03_pdn.odb: $(TOP_DIR)/stamps/pdn.sha
@@ -173,7 +190,7 @@ $(TOP_DIR)/03_pdn.odb: $(TOP_DIR)/stamps/pdn.sha
 	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top_pdn.tcl
 
 $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/03_pdn.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_place.tcl $(TOP_DIR)/03_pdn.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_place.tcl $(TOP_DIR)/03_pdn.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/04_place.odb: $(TOP_DIR)/stamps/place.sha
@@ -206,6 +223,7 @@ ci-flow: engine_place
 -include flow/engine_backend.mk
 -include flow/top_backend.mk
 -include scripts/checks.mk
+-include flow/handoff.mk
 
 # FLOORPLAN AND SCAN TARGETS
 

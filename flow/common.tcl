@@ -26,7 +26,7 @@ proc read_corners {{extra_libs {}}} {
 }
 
 proc set_timing_setup {} {
-  source $::env(TECH_DIR)/rc.tcl
+  source $::env(TECH_DIR)/rc_[[ord::get_db_block] getName].tcl
   set_dont_use $::cells_dont_use
   set_timing_derate -early -cell_delay 0.95
   set_timing_derate -late -cell_delay 1.05

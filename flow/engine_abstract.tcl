@@ -32,7 +32,7 @@ unset_timing_derate
 if {$stage == "final"} {
   read_spef $level_dir/final_$corner.spef
 } else {
-  source $::env(TECH_DIR)/rc.tcl
+  source $::env(TECH_DIR)/rc_yvec_engine.tcl
   estimate_parasitics -placement
 }
 

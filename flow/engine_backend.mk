@@ -5,7 +5,7 @@
 
 # SCAN
 $(ENGINE_DIR)/stamps/scan.sha: $(ENGINE_DIR)/04_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_scan.tcl $(ENGINE_DIR)/04_place.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_scan.tcl $(ENGINE_DIR)/04_place.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/05_scan.odb: $(ENGINE_DIR)/stamps/scan.sha
@@ -16,7 +16,7 @@ engine_scan: $(ENGINE_DIR)/05_scan.odb
 
 # CLOCK TREE
 $(ENGINE_DIR)/stamps/cts.sha: $(ENGINE_DIR)/05_scan.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_cts.tcl $(ENGINE_DIR)/05_scan.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_cts.tcl $(ENGINE_DIR)/05_scan.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/06_cts.odb: $(ENGINE_DIR)/stamps/cts.sha
@@ -27,7 +27,7 @@ engine_cts: $(ENGINE_DIR)/06_cts.odb
 
 # GLOBAL ROUTE
 $(ENGINE_DIR)/stamps/grt.sha: $(ENGINE_DIR)/06_cts.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_grt.tcl $(ENGINE_DIR)/06_cts.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_grt.tcl $(ENGINE_DIR)/06_cts.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/07_grt.odb: $(ENGINE_DIR)/stamps/grt.sha
@@ -38,7 +38,7 @@ engine_grt: $(ENGINE_DIR)/07_grt.odb
 
 # DETAILED ROUTE
 $(ENGINE_DIR)/stamps/route.sha: $(ENGINE_DIR)/07_grt.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_route.tcl $(ENGINE_DIR)/07_grt.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_route.tcl $(ENGINE_DIR)/07_grt.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/08_route.odb: $(ENGINE_DIR)/stamps/route.sha
 	@$(RUN) route $(ENGINE_DIR) $@ $(ENGINE_DIR)/reports/route.txt -- \
@@ -51,7 +51,7 @@ ENGINE_FINAL := $(addprefix $(ENGINE_DIR)/,final.odb final.def final.v final.sdc
   final_slow.spef final_typ.spef final_fast.spef)
 
 $(ENGINE_DIR)/stamps/final.sha: $(ENGINE_DIR)/08_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_final.tcl $(ENGINE_DIR)/08_route.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_final.tcl $(ENGINE_DIR)/08_route.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/stamps/final.sha
@@ -78,7 +78,7 @@ engine_gds: $(ENGINE_DIR)/final.gds
 # The same files as the placed engine's views, written again from the routed engine. The
 # top's rules take them as they are, so run this before the top is rebuilt.
 $(ENGINE_DIR)/stamps/views.sha: $(ENGINE_FINAL) FORCE
-	@$(STAMP) $@ $(COMMON) flow/engine_abstract.tcl flow/engine_abstract.sh $(ENGINE_FINAL) $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_abstract.tcl flow/engine_abstract.sh $(ENGINE_FINAL) $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)"
 
 $(ENGINE_DIR)/reports/views.txt: $(ENGINE_DIR)/stamps/views.sha

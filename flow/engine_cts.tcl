@@ -165,9 +165,9 @@ close $file
 record_slack $report "after the tree, before repair"
 
 # TIMING REPAIR
-# Setup keeps 0.3 ns of margin. Global-route parasitics read about 0.6 ns worse than these
-# and extracted ones about as good, so the rest is repaired at global route.
-set setup_margin 0.3
+# Setup keeps 0.75 ns of margin, the drift of the worst slack from here to global route
+# (+0.699 to -0.051 ns on the 682 um engine).
+set setup_margin 0.75
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -39,9 +39,11 @@ foreach inst [$block getInsts] {
 connect_supplies
 
 # OUTLINE
-# The width takes one SRAM and a 90 um column beside it for the cells that face the pins.
+# The width takes one SRAM and a 76 um column beside it for the cells that face the pins.
 # The height follows from the synthesized area at 54% utilization over the core, counting
-# standard cells and macros.
+# standard cells and macros. With a 90 um column the engine was 696.48 x 1,122.66 um and the
+# top 1.347 times as tall as wide; the 76 um column makes the engine taller and narrower at the
+# same utilization and brings the top to about 1.40.
 set srams {}
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -62,7 +64,7 @@ set macro_area [expr {2 * $sram_area}]
 set utilization 0.54
 set margin_x [expr {10 * $tech_site_width}]
 set margin_y [expr {2 * $tech_site_height}]
-set core_width [expr {ceil(($sram_width + 90.0) / $tech_site_width) * $tech_site_width}]
+set core_width [expr {ceil(($sram_width + 76.0) / $tech_site_width) * $tech_site_width}]
 set core_height [expr {($cell_area + $macro_area) / $utilization / $core_width}]
 set core_height [expr {ceil($core_height / $tech_site_height) * $tech_site_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]

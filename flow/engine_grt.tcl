@@ -52,9 +52,10 @@ close $file
 
 # REPAIR ON ROUTED PARASITICS
 # The router follows every change, so only the nets that repair touched are routed again.
-# Hold at the SRAM data pins loses about 0.05 ns from here to extraction at the fast corner,
-# so hold keeps 0.1 ns.
-set setup_margin 0.1
+# Setup keeps 0.2 ns because at the 200 worst endpoints extraction came out at most 0.17 ns
+# worse than the global-route estimate. Hold at the SRAM data pins loses about 0.05 ns from
+# here to extraction at the fast corner, so hold keeps 0.1 ns.
+set setup_margin 0.2
 set hold_margin 0.1
 global_route -start_incremental
 repair_design

@@ -91,25 +91,23 @@ foreach name {TopMetal1 TopMetal2} {
 close $tracks
 
 # WIRE AND VIA RC
-# Every routing layer and via is measured by extracting a small routed block with the kit's
-# rules, as the final stage extracts. A victim wire of about 100 um has three parallel wires on
-# each side, and the routing layers below and above cross it. The spacings, in tracks, stand
-# for routed signal wiring and were matched to the extraction of the routed engine with the
-# project's correlation check. Neighbours run one free track away, two on Metal5. Metal2 and
-# Metal4 cross on every third track, TopMetal1 on every second and the other layers on every
-# fourth. Metal5 carries about 3% of the engine's wire, and its figure in the check has ranged
-# from 0.118 to 0.140 fF/um between runs.
+# Each level's wire RC is extracted with the kit's rules from small routed patterns that stand
+# for that level's own signal wiring. The measured wiring of a routed run of the level gives,
+# for every layer, how much of a wire's length has its nearest neighbour one, two or three
+# tracks away or none within three, and how much of it conductors on the layers below and above
+# cover. Each layer is extracted with neighbours at each of those distances, and its capacitance
+# is the mean over them, weighted by those shares. The crossing wires of a pattern cover the
+# victim by the measured share.
+source [file join [file dirname [info script]] rc_wiring.tcl]
 set rc_length 100.0
 set rc_neighbours 3
-set rc_neighbour_tracks {Metal1 2 Metal2 2 Metal3 2 Metal4 2 Metal5 3 TopMetal1 2 TopMetal2 2}
-set rc_crossing_tracks {Metal1 4 Metal2 3 Metal3 4 Metal4 3 Metal5 4 TopMetal1 2 TopMetal2 4}
+set rc_distances {1 2 3 none}
 
 set chip [odb::dbChip_create $db $tech]
 set block [odb::dbBlock_create $chip rc_calibration]
 set encoder [odb::dbWireEncoder]
 
-# Every wire sits on a routing track, as routed wires do. The same pattern moved off the
-# tracks extracts about 7% less capacitance on Metal2.
+# Every wire sits on a routing track, as routed wires do.
 proc on_track {layer value} {
   set pitch [expr {[$layer getPitch] / double($::dbu)}]
   set offset [expr {[$layer getOffset] / double($::dbu)}]
@@ -141,40 +139,60 @@ foreach layer [$tech getLayers] {
   if {[$layer getType] eq "ROUTING"} { lappend routing $layer }
 }
 
-# PATTERN PER LAYER
+# PATTERNS
+# One 250 um slot per pattern. A layer that a level does not route on gets the lone-wire
+# pattern, and its figure is never used by that level's wires.
+set slot 0
 set victims {}
-foreach layer $routing {
-  set index [lsearch -exact $routing $layer]
-  set crossing {}
-  foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
-    if {$neighbour >= 0 && $neighbour < [llength $routing]} { lappend crossing [lindex $routing $neighbour] }
-  }
-  set centre_along [expr {[$layer getDirection] eq "VERTICAL" ? 125.0 : 250.0 * $index + 125}]
-  set centre_across [expr {[$layer getDirection] eq "VERTICAL" ? 250.0 * $index + 125 : 125.0}]
+foreach level {yvec_engine yvec_top} {
+  foreach layer $routing {
+    set name [$layer getName]
+    set measured [dict exists $rc_wiring $level $name]
+    set index [lsearch -exact $routing $layer]
+    set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+    foreach distance [expr {$measured ? $rc_distances : "none"}] {
+      set base [expr {250.0 * $slot}]
+      incr slot
+      set centre_along [expr {$vertical ? 125.0 : $base + 125}]
+      set centre_across [expr {$vertical ? $base + 125 : 125.0}]
+      set crossing {}
+      foreach neighbour [list [expr {$index - 1}] [expr {$index + 1}]] {
+        if {$neighbour >= 0 && $neighbour < [llength $routing]} { lappend crossing [lindex $routing $neighbour] }
+      }
+      set from [on_track [lindex $crossing 0] [expr {$centre_along - $rc_length / 2}]]
+      set to [on_track [lindex $crossing 0] [expr {$centre_along + $rc_length / 2}]]
+      set across [on_track $layer $centre_across]
+      set pitch [expr {[$layer getPitch] / double($dbu)}]
+      set net [add_wire "${level}_${name}_${distance}" $layer $from $to $across]
+      dict set victims $level $name $distance [list $net [expr {$to - $from}]]
+      if {$distance ne "none"} {
+        for {set track 1} {$track <= $rc_neighbours} {incr track} {
+          foreach side {-1 1} {
+            add_wire "${level}_${name}_${distance}_${side}_$track" $layer $from $to \
+              [expr {$across + $side * $track * $distance * $pitch}]
+          }
+        }
+      }
+      if {!$measured} { continue }
 
-  set from [on_track [lindex $crossing 0] [expr {$centre_along - $rc_length / 2}]]
-  set to [on_track [lindex $crossing 0] [expr {$centre_along + $rc_length / 2}]]
-  set across [on_track $layer $centre_across]
-  set step [expr {[dict get $rc_neighbour_tracks [$layer getName]] * [$layer getPitch] / double($dbu)}]
-  for {set track -$rc_neighbours} {$track <= $rc_neighbours} {incr track} {
-    set net [add_wire "[$layer getName]_$track" $layer $from $to [expr {$across + $track * $step}]]
-    if {$track == 0} { dict set victims $layer [list $net [expr {$to - $from}]] }
-  }
-
-  set reach [expr {($rc_neighbours + 1) * $step}]
-  foreach other $crossing {
-    set other_step [expr {[dict get $rc_crossing_tracks [$other getName]] * [$other getPitch] / double($dbu)}]
-    set position [on_track $other [expr {$from - 5}]]
-    while {$position <= $to + 5} {
-      add_wire "[$layer getName]_[$other getName]_[llength [$block getNets]]" $other \
-        [expr {$across - $reach}] [expr {$across + $reach}] $position
-      set position [expr {$position + $other_step}]
+      set reach [expr {($rc_neighbours + 1) * 3 * $pitch}]
+      foreach other $crossing {
+        set share [dict get $rc_wiring $level $name cover [$other getName]]
+        if {$share <= 0.0} { continue }
+        set other_step [expr {[$other getWidth] / double($dbu) / $share}]
+        set position [expr {$from - 5 + $other_step / 2}]
+        while {$position <= $to + 5} {
+          add_wire "${level}_${name}_${distance}_[$other getName]_[llength [$block getNets]]" $other \
+            [expr {$across - $reach}] [expr {$across + $reach}] [on_track $other $position]
+          set position [expr {$position + $other_step}]
+        }
+      }
     }
   }
 }
 
 # VIA PER CUT LAYER
-# Each via joins a lower and an upper wire of 10 um, whose share is taken off with the
+# Each via joins a lower and an upper wire of 10 um, whose share is taken off with the lone-wire
 # figures of their layers.
 set vias {}
 foreach lower [lrange $routing 0 end-1] upper [lrange $routing 1 end] {
@@ -189,9 +207,10 @@ foreach lower [lrange $routing 0 end-1] upper [lrange $routing 1 end] {
   }
   if {$via eq "NULL"} { error "no single-cut default via on [$cut getName]" }
 
-  set index [lsearch -exact $routing $lower]
-  set along [on_track $upper [expr {[$lower getDirection] eq "VERTICAL" ? 400.0 : 250.0 * $index + 125}]]
-  set across [on_track $lower [expr {[$lower getDirection] eq "VERTICAL" ? 250.0 * $index + 125 : 400.0}]]
+  set base [expr {250.0 * $slot}]
+  incr slot
+  set along [on_track $upper [expr {[$lower getDirection] eq "VERTICAL" ? 125.0 : $base + 125}]]
+  set across [on_track $lower [expr {[$lower getDirection] eq "VERTICAL" ? $base + 125 : 125.0}]]
   set net [odb::dbNet_create $block "[$cut getName]_via"]
   $encoder begin [odb::dbWire_create $net]
   $encoder newPath $lower ROUTED
@@ -205,7 +224,7 @@ foreach lower [lrange $routing 0 end-1] upper [lrange $routing 1 end] {
 
 # EXTRACTION
 # The calibration nets have no pins, which extraction warns about for every net.
-$block setDieArea [odb::new_Rect 0 0 [expr {round(250.0 * [llength $routing] * $dbu)}] [expr {round(500.0 * $dbu)}]]
+$block setDieArea [odb::new_Rect 0 0 [expr {round(250.0 * $slot * $dbu)}] [expr {round(500.0 * $dbu)}]]
 suppress_message RCX 114
 define_process_corner -ext_model_index 0 typ
 extract_parasitics -ext_model_file $rcx_rules
@@ -214,58 +233,93 @@ extract_parasitics -ext_model_file $rcx_rules
 # set_layer_rc takes the units of the first Liberty read, which is the slow one in every stage.
 # Extraction gives ohms and femtofarads, and the victim's length includes its end extensions.
 read_liberty $platform/lib/sg13g2_stdcell_[lindex $corners 1].lib
-set layer_rc {}
-foreach layer $routing {
-  lassign [dict get $victims $layer] net length
-  set length [expr {$length + [$layer getWidth] / double($dbu)}]
+proc victim_rc {level layer distance} {
+  lassign [dict get $::victims $level [$layer getName] $distance] net length
+  set length [expr {$length + [$layer getWidth] / double($::dbu)}]
   set ohm [expr {[$net getTotalResistance] / $length}]
   set femtofarad [expr {([$net getTotalCapacitance] + [$net getTotalCouplingCap]) / $length}]
-  if {$ohm <= 0 || $femtofarad <= 0} { error "extraction gave no RC on [$layer getName]" }
-  dict set layer_rc $layer [list $ohm $femtofarad]
-  puts [format "rc %-10s %7.4f ohm/um %7.4f fF/um" [$layer getName] $ohm $femtofarad]
+  if {$ohm <= 0 || $femtofarad <= 0} { error "extraction gave no RC on [$layer getName] ($level, $distance)" }
+  return [list $ohm $femtofarad]
 }
+
 set via_r {}
 dict for {cut entry} $vias {
   lassign $entry net lower upper
-  set wires [expr {10 * ([lindex [dict get $layer_rc $lower] 0] + [lindex [dict get $layer_rc $upper] 0])}]
+  set wires [expr {10 * ([lindex [victim_rc yvec_engine $lower none] 0] + [lindex [victim_rc yvec_engine $upper none] 0])}]
   set ohm [expr {[$net getTotalResistance] - $wires}]
   if {$ohm <= 0} { error "extraction gave no resistance on [$cut getName]" }
   dict set via_r $cut $ohm
   puts [format "rc %-10s %7.2f ohm" [$cut getName] $ohm]
 }
 
-proc write_layer_rc {handle command scale} {
-  dict for {layer figures} $::layer_rc {
-    lassign $figures ohm femtofarad
-    puts $handle [format "%s -layer %s -resistance %.5g -capacitance %.5g" $command [$layer getName] \
-      [sta::resistance_sta_ui $ohm] [sta::capacitance_sta_ui [expr {$femtofarad * $scale * 1e-15}]]]
+foreach level {yvec_engine yvec_top} {
+  set layer_rc {}
+  set directions {horizontal {0 0 0} vertical {0 0 0}}
+  foreach layer $routing {
+    set name [$layer getName]
+    lassign [victim_rc $level $layer none] ohm
+    set femtofarad 0.0
+    set weights [expr {[dict exists $rc_wiring $level $name] ? [dict get $rc_wiring $level $name neighbour] : {none 1.0}}]
+    set total_weight 0.0
+    dict for {distance weight} $weights {
+      set femtofarad [expr {$femtofarad + $weight * [lindex [victim_rc $level $layer $distance] 1]}]
+      set total_weight [expr {$total_weight + $weight}]
+    }
+    if {abs($total_weight - 1.0) > 0.01} { error "neighbour shares of $name ($level) sum to $total_weight" }
+    set femtofarad [expr {$femtofarad / $total_weight}]
+    dict set layer_rc $name [list $ohm $femtofarad]
+    puts [format "rc %-11s %-10s %7.4f ohm/um %7.4f fF/um" $level $name $ohm $femtofarad]
+
+    # Placement estimates take the mean of each direction, weighted by the level's own wire.
+    if {[dict exists $rc_wiring $level $name]} {
+      set length [dict get $rc_wiring $level $name length_um]
+      set key [string tolower [$layer getDirection]]
+      lassign [dict get $directions $key] sum_length sum_ohm sum_femtofarad
+      dict set directions $key [list [expr {$sum_length + $length}] [expr {$sum_ohm + $length * $ohm}] \
+        [expr {$sum_femtofarad + $length * $femtofarad}]]
+    }
   }
-}
 
-set rc [open $out/rc.tcl w]
-write_layer_rc $rc set_layer_rc 1.0
-dict for {cut ohm} $via_r {
-  puts $rc [format "set_layer_rc -via %s -resistance %.5g" [$cut getName] [sta::resistance_sta_ui $ohm]]
-}
+  set wire_rc {}
+  foreach key {horizontal vertical} prefix {h v} {
+    lassign [dict get $directions $key] sum_length sum_ohm sum_femtofarad
+    if {$sum_length <= 0} { error "no $key wire measured for $level" }
+    lappend wire_rc $prefix [expr {$sum_ohm / $sum_length}] [expr {$sum_femtofarad / $sum_length}]
+  }
 
-# Placement estimates take the mean of the horizontal and of the vertical layers Metal2 to
-# Metal5, on which both levels route nearly all of their signal and clock wire.
-puts $rc "set_wire_rc -signal -layers {Metal2 Metal3 Metal4 Metal5}"
-puts $rc "set_wire_rc -clock -layers {Metal2 Metal3 Metal4 Metal5}"
-
-# SLOW AND FAST CORNERS
-# The final stage's slow and fast SPEF files carry every capacitance times 1.12 and 0.88, the
-# spread of the kit's maximum and minimum rule sets. Estimates at those corners take the same
-# scale. Without it, global-route slack at the slow corner came out up to 0.4 ns better than
-# extracted slack on paths of long nets.
-foreach {corner scale} {slow 1.12 fast 0.88} {
-  puts $rc "if {\[sta::find_scene $corner\] ne \"NULL\"} {"
-  write_layer_rc $rc "  set_layer_rc -corner $corner" $scale
-  puts $rc "  set_wire_rc -signal -corner $corner -layers {Metal2 Metal3 Metal4 Metal5}"
-  puts $rc "  set_wire_rc -clock -corner $corner -layers {Metal2 Metal3 Metal4 Metal5}"
-  puts $rc "}"
+  # The final stage's slow and fast SPEF files carry every capacitance times 1.12 and 0.88, the
+  # spread of the kit's maximum and minimum rule sets. Estimates at those corners take the same
+  # scale. Without it, global-route slack at the slow corner came out up to 0.4 ns better than
+  # extracted slack on paths of long nets.
+  set rc [open $out/rc_$level.tcl w]
+  foreach {corner scale} {{} 1.0 slow 1.12 fast 0.88} {
+    set option [expr {$corner eq "" ? "" : "-corner $corner "}]
+    set indent [expr {$corner eq "" ? "" : "  "}]
+    set opening "if {\[sta::find_scene $corner\] ne \"NULL\"} \{"
+    if {$corner ne ""} { puts $rc $opening }
+    dict for {name figures} $layer_rc {
+      lassign $figures ohm femtofarad
+      puts $rc [format "%sset_layer_rc %s-layer %s -resistance %.5g -capacitance %.5g" $indent $option $name \
+        [sta::resistance_sta_ui $ohm] [sta::capacitance_sta_ui [expr {$femtofarad * $scale * 1e-15}]]]
+    }
+    if {$corner eq ""} {
+      dict for {cut ohm} $via_r {
+        puts $rc [format "set_layer_rc -via %s -resistance %.5g" [$cut getName] [sta::resistance_sta_ui $ohm]]
+      }
+    }
+    foreach kind {-signal -clock} {
+      set figures {}
+      foreach {prefix ohm femtofarad} $wire_rc {
+        lappend figures -${prefix}_resistance [format %.5g [sta::resistance_sta_ui $ohm]] \
+          -${prefix}_capacitance [format %.5g [sta::capacitance_sta_ui [expr {$femtofarad * $scale * 1e-15}]]]
+      }
+      puts $rc "${indent}set_wire_rc $kind $option[join $figures]"
+    }
+    set closing "\}"
+    if {$corner ne ""} { puts $rc $closing }
+  }
+  close $rc
 }
-close $rc
 odb::dbBlock_destroy $block
 
 # CELL LISTS

@@ -4,7 +4,7 @@
 # SCAN
 
 $(TOP_DIR)/stamps/scan.sha: $(TOP_DIR)/04_place.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_scan.tcl $(TOP_DIR)/04_place.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_scan.tcl $(TOP_DIR)/04_place.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/05_scan.odb: $(TOP_DIR)/stamps/scan.sha
@@ -16,7 +16,7 @@ top_scan: $(TOP_DIR)/05_scan.odb
 # CLOCK TREES
 
 $(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/05_scan.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_cts.tcl flow/top_procs.tcl $(TOP_DIR)/05_scan.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_cts.tcl flow/top_procs.tcl $(TOP_DIR)/05_scan.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/06_cts.odb: $(TOP_DIR)/stamps/cts.sha
@@ -28,7 +28,7 @@ top_cts: $(TOP_DIR)/06_cts.odb
 # GLOBAL ROUTE
 
 $(TOP_DIR)/stamps/grt.sha: $(TOP_DIR)/06_cts.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_grt.tcl flow/top_procs.tcl $(TOP_DIR)/06_cts.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_grt.tcl flow/top_procs.tcl $(TOP_DIR)/06_cts.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/07_grt.odb: $(TOP_DIR)/stamps/grt.sha
@@ -40,7 +40,7 @@ top_grt: $(TOP_DIR)/07_grt.odb
 # DETAILED ROUTE
 
 $(TOP_DIR)/stamps/route.sha: $(TOP_DIR)/07_grt.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_route.tcl $(TOP_DIR)/07_grt.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_route.tcl $(TOP_DIR)/07_grt.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/08_route.odb: $(TOP_DIR)/stamps/route.sha
@@ -55,7 +55,7 @@ TOP_FINAL := $(addprefix $(TOP_DIR)/,final.odb final.def final.v final.sdc \
   final_slow.spef final_typ.spef final_fast.spef reports/final_timing.rpt)
 
 $(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_route.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sha
@@ -112,7 +112,7 @@ TOP_VIEWS := $(TOP_DIR)/yvec_top.lef $(TOP_DIR)/yvec_top_slow.lib $(TOP_DIR)/yve
   $(TOP_DIR)/yvec_top_fast.lib
 
 $(TOP_DIR)/stamps/views.sha: $(TOP_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(COMMON) flow/top_abstract.tcl flow/top_abstract.sh $(TOP_FINAL) $(ENGINE_VIEWS) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_abstract.tcl flow/top_abstract.sh $(TOP_FINAL) $(ENGINE_VIEWS) \
 	  $(TOP_SDC_FILES) -- "$(TOOLS)"
 
 $(TOP_DIR)/reports/views.txt: $(TOP_DIR)/stamps/views.sha

@@ -247,8 +247,9 @@ foreach net [$block getNets] {
 if {[llength $wide] > 0} { error "clock nets over a fanout of 8: [join [lrange $wide 0 9] {, }]" }
 
 # TIMING REPAIR
-# Setup keeps a margin for the drift to global route. Hold is repaired at the fast corner
-# with a margin that covers the change to extracted parasitics.
+# Setup keeps 0.6 ns, the drift of the worst slack from here to global route (+1.167 to
+# +0.558 ns). Hold is repaired at the fast corner with a margin that covers the change to
+# extracted parasitics.
 # The wire from each pin to its port buffer is kept as it is. Hold repair would otherwise put
 # its delay cells at the pin, in the full buffer strip at the die edge, rather than in the
 # spine before the register.
@@ -257,7 +258,7 @@ foreach bterm [$block getBTerms] {
   if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
 }
 repair_design -slew_margin 30 -cap_margin 20
-repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.6 -skip_buffer_removal
 lappend summary [slack_line "setup repaired"]
 repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
 lappend summary [slack_line "hold repaired"]

@@ -96,14 +96,13 @@ estimate_parasitics -global_routing
 set summary [list [slack_line "global route"]]
 
 # REPAIR ON GLOBAL-ROUTE PARASITICS
-# Extraction finds about 0.22 fF/um on the spine's long bus wires at the slow corner, where
-# the layer figures give about 0.16, so the long nets of the output merge and of the sample
-# broadcast carry a third more load once routed. Slew and capacitance keep 40% of margin for
-# that, and setup keeps 1.0 ns: with 0.1 ns the worst merge path went from +0.69 ns here to
-# -0.17 ns after extraction.
+# Long nets of the output merge still carry up to 60% more load once routed than their global
+# routes give, with the layer figures within 3% of extraction. Slew and capacitance keep 40%
+# of margin for that. Setup keeps 0.7 ns: at the 200 worst endpoints extraction came out at
+# most 0.673 ns worse than this estimate.
 global_route -start_incremental
 repair_design -slew_margin 40 -cap_margin 40
-repair_timing -setup -setup_margin 1.0 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.7 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 protect_engine_pins
 puts "antenna diodes at the engine edge after repair: $diode_count"

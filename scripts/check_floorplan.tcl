@@ -5,6 +5,9 @@ set macro_keepout_um 2.0
 set sram_pin_keepout_um 10.0
 set edge_tolerance_um 3.78
 set engine_channel_um 50.0
+set spine_um 310.08
+set channel_rows 13
+set aspect_range {1.38 1.42}
 set chain_flops 600
 set top_layer(yvec_engine) Metal5
 set top_layer(yvec_top) TopMetal1
@@ -244,6 +247,24 @@ if {$level eq "yvec_engine"} {
     result channels [expr {[llength $misses] == 0}] \
       [expr {[llength $misses] ? [join $misses "; "] : "[join $gaps ", "], at most $engine_channel_um um"}]
   }
+}
+
+# OUTLINE
+# The top stands two engines and a channel tall and two engines and the spine wide. At the
+# engine the check works out that outline from the engine's own, so CI holds the ratio before
+# the top is built.
+run_check outline {
+  set width [um [expr {[$die xMax] - [$die xMin]}]]
+  set height [um [expr {[$die yMax] - [$die yMin]}]]
+  if {$level eq "yvec_engine"} {
+    set row [um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    set width [expr {2 * $width + $spine_um}]
+    set height [expr {2 * $height + $channel_rows * $row}]
+  }
+  set ratio [expr {$height / $width}]
+  lassign $aspect_range low high
+  result outline [expr {$ratio >= $low && $ratio <= $high}] \
+    [format "top %.2f x %.2f um, %.3f:1 (%.2f to %.2f)" $width $height $ratio $low $high]
 }
 
 # PINS

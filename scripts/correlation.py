@@ -69,7 +69,7 @@ work.mkdir(parents=True, exist_ok=True)
 # The final database gives the wires and the extracted slack, and then the global-route
 # checkpoint is timed at the same endpoints.
 for task, odb in (("final", final_odb), ("global", global_odb)):
-    environment = dict(os.environ, TASK=task, WORK=str(work), ODB=odb, SPEF=slow_spef, SDC=sdc, TECH_DIR=tech_dir,
+    environment = dict(os.environ, LEVEL=level, TASK=task, WORK=str(work), ODB=odb, SPEF=slow_spef, SDC=sdc, TECH_DIR=tech_dir,
                        MACRO_LIBS=" ".join(macro_libs), ENDPOINTS=str(ENDPOINTS), CLOCK="clk_core")
     log = work / f"{task}.log"
     with open(log, "w") as output:
@@ -85,7 +85,7 @@ liberty = open(need(re.search(r"set cell_lib\(typ\) (\S+)", views).group(1))).re
 to_kohm = {"1kohm": 1.0, "1ohm": 1e-3}[re.search(r'pulling_resistance_unit\s*:\s*"(\w+)"', liberty).group(1)]
 to_pf = {"pf": 1.0, "ff": 1e-3}[re.search(r"capacitive_load_unit\s*\(\s*1\s*,\s*(\w+)\s*\)", liberty).group(1).lower()]
 assumed = {}
-for line in open(need(f"{tech_dir}/rc.tcl")):
+for line in open(need(f"{tech_dir}/rc_{level}.tcl")):
     match = re.match(r"set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)", line)
     if match:
         assumed[match.group(1)] = (float(match.group(2)) * to_kohm * 1e3, float(match.group(3)) * to_pf * 1e3)
@@ -172,7 +172,7 @@ capacitance = fit(metals, 1)
 total_length = sum(amounts.get(name, 0.0) for amounts, _ in rows for name in metals)
 
 # WIRE RC PER LAYER
-print(f"wire RC per layer: {len(rows)} nets of {nominal_spef}, assumed from {tech_dir}/rc.tcl")
+print(f"wire RC per layer: {len(rows)} nets of {nominal_spef}, assumed from {tech_dir}/rc_{level}.tcl")
 for name in signal_layers:
     length = sum(amounts.get(name, 0.0) for amounts, _ in rows)
     if name not in assumed:
@@ -189,7 +189,7 @@ for name in signal_layers:
          f"C {assumed_c:.4f} fF/um assumed, {capacitance[name]:.4f} extracted ({100 * c_error:+.1f}%); "
          f"{length:.0f} um routed")
 
-assumed_vias = dict(re.findall(r"set_layer_rc -via (\S+) -resistance (\S+)", open(f"{tech_dir}/rc.tcl").read()))
+assumed_vias = dict(re.findall(r"set_layer_rc -via (\S+) -resistance (\S+)", open(f"{tech_dir}/rc_{level}.tcl").read()))
 print("vias, not judged: " + ", ".join(
     f"{name} {resistance[name]:.1f} ohm extracted, {float(assumed_vias[name]) * to_kohm * 1e3:.1f} assumed"
     for name in cuts if name in resistance and name in assumed_vias))

@@ -98,9 +98,10 @@ if {$task eq "final"} {
   }
   close $handle
 } else {
-  source $::env(TECH_DIR)/rc.tcl
+  source $::env(TECH_DIR)/rc_$::env(LEVEL).tcl
   read_constraints
-  estimate_parasitics -global_routing
+  # The flow's estimate is the global-route one; a placement estimate can be asked for to compare.
+  estimate_parasitics [expr {[info exists ::env(ESTIMATE)] ? "-$::env(ESTIMATE)" : "-global_routing"}]
   set handle [open $work/slack_extracted.txt]
   set output [open $work/slack_global.txt w]
   foreach line [split [string trim [read $handle]] "\n"] {

@@ -95,122 +95,122 @@ reason = "scan flops replace the plain ones after the floorplan and the chains a
 [power]
 mode = "func"
 sources.VDD = [
-  ["TopMetal2", 2.00, 32.23],
-  ["TopMetal2", 1701.04, 32.23],
-  ["TopMetal2", 2.00, 112.23],
-  ["TopMetal2", 1701.04, 112.23],
-  ["TopMetal2", 2.00, 192.23],
-  ["TopMetal2", 1701.04, 192.23],
-  ["TopMetal2", 2.00, 272.23],
-  ["TopMetal2", 1701.04, 272.23],
-  ["TopMetal2", 2.00, 352.23],
-  ["TopMetal2", 1701.04, 352.23],
-  ["TopMetal2", 2.00, 432.23],
-  ["TopMetal2", 1701.04, 432.23],
-  ["TopMetal2", 2.00, 512.23],
-  ["TopMetal2", 1701.04, 512.23],
-  ["TopMetal2", 2.00, 592.23],
-  ["TopMetal2", 1701.04, 592.23],
-  ["TopMetal2", 2.00, 672.23],
-  ["TopMetal2", 1701.04, 672.23],
-  ["TopMetal2", 2.00, 752.23],
-  ["TopMetal2", 1701.04, 752.23],
-  ["TopMetal2", 2.00, 832.23],
-  ["TopMetal2", 1701.04, 832.23],
-  ["TopMetal2", 2.00, 912.23],
-  ["TopMetal2", 1701.04, 912.23],
-  ["TopMetal2", 2.00, 992.23],
-  ["TopMetal2", 1701.04, 992.23],
-  ["TopMetal2", 2.00, 1072.23],
-  ["TopMetal2", 1701.04, 1072.23],
-  ["TopMetal2", 2.00, 1152.23],
-  ["TopMetal2", 1701.04, 1152.23],
-  ["TopMetal2", 2.00, 1232.23],
-  ["TopMetal2", 1701.04, 1232.23],
-  ["TopMetal2", 2.00, 1312.23],
-  ["TopMetal2", 1701.04, 1312.23],
-  ["TopMetal2", 2.00, 1392.23],
-  ["TopMetal2", 1701.04, 1392.23],
-  ["TopMetal2", 2.00, 1472.23],
-  ["TopMetal2", 1701.04, 1472.23],
-  ["TopMetal2", 2.00, 1552.23],
-  ["TopMetal2", 1701.04, 1552.23],
-  ["TopMetal2", 2.00, 1632.23],
-  ["TopMetal2", 1701.04, 1632.23],
-  ["TopMetal2", 2.00, 1712.23],
-  ["TopMetal2", 1701.04, 1712.23],
-  ["TopMetal2", 2.00, 1792.23],
-  ["TopMetal2", 1701.04, 1792.23],
-  ["TopMetal2", 2.00, 1872.23],
-  ["TopMetal2", 1701.04, 1872.23],
-  ["TopMetal2", 2.00, 1952.23],
-  ["TopMetal2", 1701.04, 1952.23],
-  ["TopMetal2", 2.00, 2032.23],
-  ["TopMetal2", 1701.04, 2032.23],
-  ["TopMetal2", 2.00, 2112.23],
-  ["TopMetal2", 1701.04, 2112.23],
-  ["TopMetal2", 2.00, 2192.23],
-  ["TopMetal2", 1701.04, 2192.23],
-  ["TopMetal2", 2.00, 2272.23],
-  ["TopMetal2", 1701.04, 2272.23],
+  ["TopMetal2", 2.00, 58.69],
+  ["TopMetal2", 1672.24, 58.69],
+  ["TopMetal2", 2.00, 138.69],
+  ["TopMetal2", 1672.24, 138.69],
+  ["TopMetal2", 2.00, 218.69],
+  ["TopMetal2", 1672.24, 218.69],
+  ["TopMetal2", 2.00, 298.69],
+  ["TopMetal2", 1672.24, 298.69],
+  ["TopMetal2", 2.00, 378.69],
+  ["TopMetal2", 1672.24, 378.69],
+  ["TopMetal2", 2.00, 458.69],
+  ["TopMetal2", 1672.24, 458.69],
+  ["TopMetal2", 2.00, 538.69],
+  ["TopMetal2", 1672.24, 538.69],
+  ["TopMetal2", 2.00, 618.69],
+  ["TopMetal2", 1672.24, 618.69],
+  ["TopMetal2", 2.00, 698.69],
+  ["TopMetal2", 1672.24, 698.69],
+  ["TopMetal2", 2.00, 778.69],
+  ["TopMetal2", 1672.24, 778.69],
+  ["TopMetal2", 2.00, 858.69],
+  ["TopMetal2", 1672.24, 858.69],
+  ["TopMetal2", 2.00, 938.69],
+  ["TopMetal2", 1672.24, 938.69],
+  ["TopMetal2", 2.00, 1018.69],
+  ["TopMetal2", 1672.24, 1018.69],
+  ["TopMetal2", 2.00, 1098.69],
+  ["TopMetal2", 1672.24, 1098.69],
+  ["TopMetal2", 2.00, 1178.69],
+  ["TopMetal2", 1672.24, 1178.69],
+  ["TopMetal2", 2.00, 1258.69],
+  ["TopMetal2", 1672.24, 1258.69],
+  ["TopMetal2", 2.00, 1338.69],
+  ["TopMetal2", 1672.24, 1338.69],
+  ["TopMetal2", 2.00, 1418.69],
+  ["TopMetal2", 1672.24, 1418.69],
+  ["TopMetal2", 2.00, 1498.69],
+  ["TopMetal2", 1672.24, 1498.69],
+  ["TopMetal2", 2.00, 1578.69],
+  ["TopMetal2", 1672.24, 1578.69],
+  ["TopMetal2", 2.00, 1658.69],
+  ["TopMetal2", 1672.24, 1658.69],
+  ["TopMetal2", 2.00, 1738.69],
+  ["TopMetal2", 1672.24, 1738.69],
+  ["TopMetal2", 2.00, 1818.69],
+  ["TopMetal2", 1672.24, 1818.69],
+  ["TopMetal2", 2.00, 1898.69],
+  ["TopMetal2", 1672.24, 1898.69],
+  ["TopMetal2", 2.00, 1978.69],
+  ["TopMetal2", 1672.24, 1978.69],
+  ["TopMetal2", 2.00, 2058.69],
+  ["TopMetal2", 1672.24, 2058.69],
+  ["TopMetal2", 2.00, 2138.69],
+  ["TopMetal2", 1672.24, 2138.69],
+  ["TopMetal2", 2.00, 2218.69],
+  ["TopMetal2", 1672.24, 2218.69],
+  ["TopMetal2", 2.00, 2298.69],
+  ["TopMetal2", 1672.24, 2298.69],
 ]
 sources.VSS = [
-  ["TopMetal2", 2.00, 12.23],
-  ["TopMetal2", 1701.04, 12.23],
-  ["TopMetal2", 2.00, 92.23],
-  ["TopMetal2", 1701.04, 92.23],
-  ["TopMetal2", 2.00, 172.23],
-  ["TopMetal2", 1701.04, 172.23],
-  ["TopMetal2", 2.00, 252.23],
-  ["TopMetal2", 1701.04, 252.23],
-  ["TopMetal2", 2.00, 332.23],
-  ["TopMetal2", 1701.04, 332.23],
-  ["TopMetal2", 2.00, 412.23],
-  ["TopMetal2", 1701.04, 412.23],
-  ["TopMetal2", 2.00, 492.23],
-  ["TopMetal2", 1701.04, 492.23],
-  ["TopMetal2", 2.00, 572.23],
-  ["TopMetal2", 1701.04, 572.23],
-  ["TopMetal2", 2.00, 652.23],
-  ["TopMetal2", 1701.04, 652.23],
-  ["TopMetal2", 2.00, 732.23],
-  ["TopMetal2", 1701.04, 732.23],
-  ["TopMetal2", 2.00, 812.23],
-  ["TopMetal2", 1701.04, 812.23],
-  ["TopMetal2", 2.00, 892.23],
-  ["TopMetal2", 1701.04, 892.23],
-  ["TopMetal2", 2.00, 972.23],
-  ["TopMetal2", 1701.04, 972.23],
-  ["TopMetal2", 2.00, 1052.23],
-  ["TopMetal2", 1701.04, 1052.23],
-  ["TopMetal2", 2.00, 1132.23],
-  ["TopMetal2", 1701.04, 1132.23],
-  ["TopMetal2", 2.00, 1212.23],
-  ["TopMetal2", 1701.04, 1212.23],
-  ["TopMetal2", 2.00, 1292.23],
-  ["TopMetal2", 1701.04, 1292.23],
-  ["TopMetal2", 2.00, 1372.23],
-  ["TopMetal2", 1701.04, 1372.23],
-  ["TopMetal2", 2.00, 1452.23],
-  ["TopMetal2", 1701.04, 1452.23],
-  ["TopMetal2", 2.00, 1532.23],
-  ["TopMetal2", 1701.04, 1532.23],
-  ["TopMetal2", 2.00, 1612.23],
-  ["TopMetal2", 1701.04, 1612.23],
-  ["TopMetal2", 2.00, 1692.23],
-  ["TopMetal2", 1701.04, 1692.23],
-  ["TopMetal2", 2.00, 1772.23],
-  ["TopMetal2", 1701.04, 1772.23],
-  ["TopMetal2", 2.00, 1852.23],
-  ["TopMetal2", 1701.04, 1852.23],
-  ["TopMetal2", 2.00, 1932.23],
-  ["TopMetal2", 1701.04, 1932.23],
-  ["TopMetal2", 2.00, 2012.23],
-  ["TopMetal2", 1701.04, 2012.23],
-  ["TopMetal2", 2.00, 2092.23],
-  ["TopMetal2", 1701.04, 2092.23],
-  ["TopMetal2", 2.00, 2172.23],
-  ["TopMetal2", 1701.04, 2172.23],
-  ["TopMetal2", 2.00, 2252.23],
-  ["TopMetal2", 1701.04, 2252.23],
+  ["TopMetal2", 2.00, 38.69],
+  ["TopMetal2", 1672.24, 38.69],
+  ["TopMetal2", 2.00, 118.69],
+  ["TopMetal2", 1672.24, 118.69],
+  ["TopMetal2", 2.00, 198.69],
+  ["TopMetal2", 1672.24, 198.69],
+  ["TopMetal2", 2.00, 278.69],
+  ["TopMetal2", 1672.24, 278.69],
+  ["TopMetal2", 2.00, 358.69],
+  ["TopMetal2", 1672.24, 358.69],
+  ["TopMetal2", 2.00, 438.69],
+  ["TopMetal2", 1672.24, 438.69],
+  ["TopMetal2", 2.00, 518.69],
+  ["TopMetal2", 1672.24, 518.69],
+  ["TopMetal2", 2.00, 598.69],
+  ["TopMetal2", 1672.24, 598.69],
+  ["TopMetal2", 2.00, 678.69],
+  ["TopMetal2", 1672.24, 678.69],
+  ["TopMetal2", 2.00, 758.69],
+  ["TopMetal2", 1672.24, 758.69],
+  ["TopMetal2", 2.00, 838.69],
+  ["TopMetal2", 1672.24, 838.69],
+  ["TopMetal2", 2.00, 918.69],
+  ["TopMetal2", 1672.24, 918.69],
+  ["TopMetal2", 2.00, 998.69],
+  ["TopMetal2", 1672.24, 998.69],
+  ["TopMetal2", 2.00, 1078.69],
+  ["TopMetal2", 1672.24, 1078.69],
+  ["TopMetal2", 2.00, 1158.69],
+  ["TopMetal2", 1672.24, 1158.69],
+  ["TopMetal2", 2.00, 1238.69],
+  ["TopMetal2", 1672.24, 1238.69],
+  ["TopMetal2", 2.00, 1318.69],
+  ["TopMetal2", 1672.24, 1318.69],
+  ["TopMetal2", 2.00, 1398.69],
+  ["TopMetal2", 1672.24, 1398.69],
+  ["TopMetal2", 2.00, 1478.69],
+  ["TopMetal2", 1672.24, 1478.69],
+  ["TopMetal2", 2.00, 1558.69],
+  ["TopMetal2", 1672.24, 1558.69],
+  ["TopMetal2", 2.00, 1638.69],
+  ["TopMetal2", 1672.24, 1638.69],
+  ["TopMetal2", 2.00, 1718.69],
+  ["TopMetal2", 1672.24, 1718.69],
+  ["TopMetal2", 2.00, 1798.69],
+  ["TopMetal2", 1672.24, 1798.69],
+  ["TopMetal2", 2.00, 1878.69],
+  ["TopMetal2", 1672.24, 1878.69],
+  ["TopMetal2", 2.00, 1958.69],
+  ["TopMetal2", 1672.24, 1958.69],
+  ["TopMetal2", 2.00, 2038.69],
+  ["TopMetal2", 1672.24, 2038.69],
+  ["TopMetal2", 2.00, 2118.69],
+  ["TopMetal2", 1672.24, 2118.69],
+  ["TopMetal2", 2.00, 2198.69],
+  ["TopMetal2", 1672.24, 2198.69],
+  ["TopMetal2", 2.00, 2278.69],
+  ["TopMetal2", 1672.24, 2278.69],
 ]
