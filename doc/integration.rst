@@ -2,44 +2,151 @@ Yeoville-VEC integration notes
 ==============================
 
 Yeoville-VEC is delivered as one hard block, ``yvec_top``, with the four band
-engines (``yvec_engine``) already placed inside it. The chip places and times
-``yvec_top`` only. The engine's views are handed over as well, for flat timing
-and for debug. Ports, registers and the ring protocol are specified in
-"Yeoville-VEC interface", and the floorplan in "Yeoville-VEC specification".
+engines (``yvec_engine``) already placed inside it. The chip places, connects
+and times ``yvec_top`` only. The engine's views are handed over as well, for
+flat timing and for debug. Ports, registers and the ring protocol are specified
+in "Yeoville-VEC interface", and the floorplan in "Yeoville-VEC specification".
 
-Views
------
+Figures measured on a layout name the run that made them. The last layout run,
+r05, was made on the previous outline of 1,703.04 x 2,294.46 um. Its figures
+stand until the block has been rebuilt on the outline given below.
 
-``make engine_gds engine_views`` builds the engine's GDS, LEF abstract and
-Liberty views from the routed engine, and ``make top_gds`` the top's GDS. The
-netlist and the parasitics come from the sign-off run of each level
-(``make signoff``). ``make top_views`` writes the top's LEF abstract
-(``yvec_top.lef``) and a Liberty model at each corner (``yvec_top_slow.lib``,
-``yvec_top_typ.lib``, ``yvec_top_fast.lib``) from the routed top, each corner
-in a session of its own, with port drivers and derates left to the chip.
+Outline and orientation
+-----------------------
 
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - File (``LEVEL`` is ``yvec_top`` or ``yvec_engine``)
-   * - GDS
-     - ``build/LEVEL/final.gds``
-   * - LEF abstract
-     - ``build/LEVEL/LEVEL.lef``
-   * - Liberty, one per corner (slow 1.08 V 125 C, typical 1.20 V 25 C, fast
-       1.32 V -40 C)
-     - ``build/LEVEL/LEVEL_CORNER.lib``
-   * - netlist
-     - ``build/signoff/LEVEL/layout/final.v``
-   * - SPEF, one per corner
-     - ``build/signoff/LEVEL/parasitics/CORNER.spef``
-   * - SDC, one per mode
-     - ``constraints/LEVEL_func.sdc``, ``constraints/LEVEL_shift.sdc``
+   * - Level
+     - Outline (um)
+     - Sites of 0.48 um, rows of 3.78 um
+     - Area (mm2)
+   * - ``yvec_top``
+     - 1,674.24 x 2,347.38
+     - 3,488 x 621
+     - 3.930
+   * - ``yvec_engine``
+     - 682.08 x 1,149.12
+     - 1,421 x 304
+     - 0.784
 
-The SDC files are committed sources, not built files. They include the port
-budgets of the specification, so a chip-level run should replace the port delays
-with its own.
+The block is a rectangle 1.402 times as tall as it is wide, with its origin at
+the lower left corner. The engines fill the four corners. Between them run the
+310.08 um spine (x from 682.08 to 992.16 um) and, between the upper and lower
+engine of each column, a 49.14 um channel (y from 1,149.12 to 1,198.26 um).
+The outline follows from the floorplan scripts and has not been built yet. Run
+r05 had engines of 696.48 x 1,122.66 um and the same spine and channels.
+
+The block may be placed in R0, MX, MY or R180 only. Each engine holds two
+``RM_IHPSG13_1P_256x48_c2_bm_bist``, which the kit allows in those four
+orientations alone, because their supply pins run up Metal4. MX swaps the north
+and south pin edges and MY the west and east edges. The supply straps stay
+horizontal in every allowed orientation.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+     - Layers
+     - Span along the edge (run r05)
+   * - west
+     - ``clk_core``, ``rst_core_n``, ``s_axis_*``
+     - 135
+     - Metal3, Metal5
+     - y 1,126.86 to 1,164.24 um
+   * - east
+     - ``m_axis_*``
+     - 133
+     - Metal3, Metal5
+     - y 1,126.86 to 1,164.24 um
+   * - north
+     - ``ring_in_*``, ``clk_ring``, ``rst_ring_n``, ``ring_out_*``,
+       ``ft_out_data``
+     - 230
+     - Metal2, Metal4
+     - x 796.80 to 906.24 um
+   * - south
+     - ``ft_in_data``, ``clk_ft``, ``rst_ft_n``, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+     - 222
+     - Metal2, Metal4
+     - x 798.72 to 904.32 um
+
+Successive pins alternate between the two layers of their edge. The west and
+east pins lie in the channel, spread over the 37.8 um of the ten rows that hold
+the port buffers, starting one row above the lower engine. The north and south
+pins are centred on the spine, 0.96 um apart on each layer, in the order of the
+table (west to east) and by name within a group. Every pin is 0.2 um wide, the
+minimum width of its layer, and 1.0 um deep at the die edge. The exact
+positions are in the LEF abstract. On the new outline the spans move with the
+engine height and the spine centre, so the r05 figures above are for
+orientation only.
+
+Every switching port has its own ``sg13g2_buf_4`` inside the block. Those of the
+west and east ports stand in a 65 um strip of the channel at the die edge, level
+with their pins. The ports are timed with a ``sg13g2_buf_4`` driving each input
+and 20 fF on each output.
+
+Supply
+------
+
+The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
+pins ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside, and ``VSS!`` to
+``VSS``. There is no power switch and no second domain.
+
+The supply pins are horizontal TopMetal2 straps that cross the whole die,
+10 um wide and 80 um apart for each net, with each ``VDD`` strap 20 um above a
+``VSS`` strap. In run r05 there were 29 straps of each net, ``VSS`` centred at
+y = 12.23 + 80k um and ``VDD`` at y = 32.23 + 80k um (k = 0 to 28). The pair
+nearest the channel middle sets the offset, so the positions change with the
+new engine height.
+
+TopMetal2 is the kit's top layer, so the chip's grid can join the straps only
+where they end. Both ends of every strap, on the west and the east die edge,
+must be joined, for example by continuing each strap into a ring or grid of
+the chip. The IR-drop budget of the block assumes a strap fed at both ends. A
+strap fed at one end drops four times as much at its far end as a strap fed at
+both ends drops at its middle.
+
+The static drop within the block is limited to 3% of the supply, shared
+equally by the two levels because their drops add. Each level is analysed with
+its supply fed where it really comes from.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - Fed at
+     - Measured, typical corner (run r05, estimate)
+   * - engine
+     - 1.5% (18 mV)
+     - the TopMetal2 crossings over its TopMetal1 pins
+     - 0.049% (0.59 mV) at 23.9 mW
+   * - top
+     - 1.5% (18 mV)
+     - both die-edge ends of every TopMetal2 strap, 2 um inside the edge
+     - 0.124% (1.49 mV) at 108.7 mW for the whole block
+   * - block
+     - 3% (36 mV)
+     - the strap ends
+     - at most 0.173% (2.08 mV), the sum of the two
+
+What is left for the chip is its own total budget less the block's. By budget
+the block may take 36 mV below the strap ends. With a chip budget of 5%
+(60 mV), for example, 24 mV remain for the chip's grid up to the strap ends.
+At the drop measured in run r05 the block takes only about 2 mV of it.
+
+The power and drop figures are estimates. They come from the typical corner
+alone, with the typical cell and SRAM models and the activity of the
+testbench's workload. In the top's analysis each engine is represented by its abstract and
+its own run's power. At 108.7 mW the block draws about 91 mA (run r05), about
+1.6 mA at each strap end.
 
 Clocks and resets
 -----------------
@@ -47,52 +154,83 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Period (func)
-     - Edge
-     - Note
-   * - ``clk_core``, ``rst_core_n``
+   * - Clock
+     - Period, func
+     - Period, shift
+     - Reset
+     - Pins
+     - Logic
+   * - ``clk_core``
      - 7.5 ns
-     - west, in the west channel
-     - samples, engines, core side of the ring node
-   * - ``clk_ring``, ``rst_ring_n``
      - 40 ns
+     - ``rst_core_n``
+     - west, in the channel
+     - input distribution, engines, output merge, core side of the ring node
+   * - ``clk_ring``
+     - 40 ns
+     - 40 ns
+     - ``rst_ring_n``
      - north
      - ring side of the ring node, same clock as the neighbouring ring nodes
-   * - ``clk_ft``, ``rst_ft_n``
+   * - ``clk_ft``
      - 10 ns
+     - 40 ns
+     - ``rst_ft_n``
      - south
      - feed-through
 
 The three clocks are asynchronous to each other and need no phase relation. The
-resets are active low and may be asserted and released at any time, because each
-is synchronized inside the block. The engines' reset follows the pin through a
-synchronizer, two to three ``clk_core`` edges after it falls, so ``clk_core``
-must run during a core reset.
+setup uncertainty is 3% of each functional period (0.225, 1.2 and 0.3 ns) and
+1.2 ns in shift mode, and the hold uncertainty is 50 ps. Every reset is active
+low, is asserted asynchronously and is released through a two-stage
+synchronizer in its own domain, so it may be asserted and released at any time.
+Each domain can be reset alone while the others run.
 
-Each domain can be reset alone, and "Yeoville-VEC interface", section Clocks and
-resets, gives what each reset does to the others. The chip and the vectoring
-processor follow this sequence:
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - While asserted
+     - After release
+   * - ``rst_core_n``
+     - ``s_axis_tready`` falls as the pin falls. The engines enter reset two to
+       three ``clk_core`` edges later, so ``clk_core`` must run during a core
+       reset. The ring node sets ``CORE_RESET_FLAG`` at once and ends every
+       queued command with ``CORE_RESET``.
+     - The core domain leaves reset on the second ``clk_core`` edge after the
+       pin rises (one edge later if the release falls close to an edge), and
+       ``s_axis_tready`` rises on the next edge. The engines leave reset two
+       edges after the rest of the domain, before the first accepted beat
+       reaches them. No tap set is live, so samples pass unchanged.
+   * - ``rst_ring_n``
+     - The node forwards no ring word.
+     - After two ``clk_ring`` edges the node drops every word until one with
+       ``ring_in_sof`` high, which it forwards as a frame start. Outcome table,
+       sequence number and ``SCRATCH`` are cleared and ``CORE_RESET_FLAG`` is
+       set. The samples are not affected.
+   * - ``rst_ft_n``
+     - ``ft_out_data`` is zero.
+     - ``ft_out_data`` stays zero until the first word taken after the release
+       has passed both stages, two ``clk_ft`` cycles later.
+
+The chip and the vectoring processor follow this sequence:
 
 #. After power-up, assert all three resets with the clocks running and release
-   them in any order. ``ft_out_data`` is zero until the first word after the
-   release of ``rst_ft_n`` reaches it.
+   them in any order.
 #. After a core reset or a ring reset, ``CORE_RESET_FLAG`` is set and tap
    commands are refused with ``CORE_RESET``. The processor must clear the flag
    (write 1 to bit 0 of ``CONTROL`` once ``CORE_IN_RESET`` reads 0) before it
    loads taps.
-#. After a core reset no set is live and the block passes every sample through
-   unchanged. Load a set, then switch to it. Each band switches at its next
-   vector with ``s_axis_tuser`` high. Precoding can be relied on only once
-   ``ENGINE_STATUS`` shows the set live for every band.
+#. After a core reset no set is live. Load a set, then switch to it. Each band
+   switches at its next vector with ``s_axis_tuser`` high. Precoding can be
+   relied on only once ``ENGINE_STATUS`` shows the set live for every band.
 #. The SRAMs keep their contents through a core reset, so after a core reset
    alone a set that was fully loaded before it can be switched to again without
    reloading. Commands that ended with ``CORE_RESET`` may or may not have
    executed and are repeated.
-#. After a ring reset alone the samples are not affected. A command that had
-   already reached the core side completes, but its outcome is lost, so the
-   processor checks the state with ``TAP_READ`` or ``ENGINE_STATUS`` before it
-   repeats the command.
+#. After a ring reset alone a command that had already reached the core side
+   completes, but its outcome is lost, so the processor checks the state with
+   ``TAP_READ`` or ``ENGINE_STATUS`` before it repeats the command.
 
 Register ring
 -------------
@@ -109,51 +247,69 @@ commands queued), which sets the processor's poll time-out. At most four
 commands can be outstanding, and the processor must retire each outcome with a
 ``RETIRE`` write before its entry can be used again.
 
-The ring ports have a budget of 16 ns outside the block in each direction, at
-40 ns.
+Port budgets
+------------
 
-Power
------
-
-The block has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal. The SRAM
-supplies are joined to them inside. The supply pins are the horizontal
-TopMetal2 straps that cross the whole die, and the chip's grid joins them at
-their ends on the west and east die edges. Both ends of every strap must be
-connected, because the block's IR-drop budget (1.5% in each level, 3% in all)
-assumes a strap fed at both ends. A strap fed at one end drops four times as much
-at its far end as a strap fed at both ends drops at its middle. The block uses
-no routing on TopMetal2 other than these straps.
-
-Pins
-----
+Port delays count from the mean clock arrival at the block's registers, and
+every minimum delay is zero. The budget is the part of the period that the
+chip may use outside the block.
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Ports
-   * - west
-     - ``s_axis_*``, ``clk_core``, ``rst_core_n``, on Metal3 and Metal5 within
-       the west channel
-   * - east
-     - ``m_axis_*``, on Metal3 and Metal5 within the east channel
-   * - north
-     - ``ring_in_*``, ``ring_out_*``, ``ft_out_data``, ``clk_ring``,
-       ``rst_ring_n``, within the spine
-   * - south
-     - ``ft_in_data``, ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
-       ``clk_ft``, ``rst_ft_n``, within the spine
+   * - Ports
+     - Clock
+     - func: period, outside
+     - shift: period, outside
+   * - ``s_axis_*`` inputs, ``m_axis_tready``
+     - ``clk_core``
+     - 7.5 ns, 3.0 ns
+     - 40 ns, 3.0 ns
+   * - ``s_axis_tready``, ``m_axis_*`` outputs
+     - ``clk_core``
+     - 7.5 ns, 3.4 ns
+     - 40 ns, 3.4 ns
+   * - ``ft_in_data``, ``ft_out_data``
+     - ``clk_ft``
+     - 10 ns, 5.0 ns
+     - 40 ns, 5.0 ns
+   * - ``ring_in_*``, ``ring_out_*``
+     - ``clk_ring``
+     - 40 ns, 16 ns
+     - 40 ns, 16 ns
+   * - ``scan_in``, ``scan_out`` bits 0 to 26
+     - ``clk_core``
+     - 7.5 ns, 1.5 ns
+     - 40 ns, 16 ns
+   * - ``scan_in``, ``scan_out`` bit 27
+     - ``clk_ring``
+     - 40 ns, 8 ns
+     - 40 ns, 16 ns
+   * - ``scan_in``, ``scan_out`` bit 28
+     - ``clk_ft``
+     - 10 ns, 2 ns
+     - 40 ns, 16 ns
 
-The exact pin positions are in the LEF abstract. Every port has a buffer at the
-die edge. The ports are timed with a ``sg13g2_buf_4`` driving each input and
-20 fF on each output.
+The reset pins are not timed against a clock. Each has a bound of 7.5 ns from
+the pin to its synchronizer and no hold check. ``scan_en`` and ``test_mode`` are
+held at 0 in func and at 1 in shift. The cells and wires are derated by 5% early
+and late.
+
+At sign-off (run r05) the top had +0.156 ns of setup slack (func, slow corner)
+and +0.079 ns of hold slack (func, fast corner). The top's sign-off times the
+engines through their Liberty views. A flat analysis with each engine's own
+netlist and parasitics gave +0.154 ns and +0.078 ns (run r05).
 
 Scan
 ----
 
-``scan_en`` and ``test_mode`` must be tied low in functional use. For shifting
-both are high, and all three clocks run at 40 ns (25 MHz). Each chain shifts on
-its own clock.
+``scan_en`` and ``test_mode`` must be tied low in functional use. To shift,
+all three clocks are set to 40 ns (25 MHz) and both pins are raised. They must
+settle within 20 ns, the bound the flow gives them, and change only while the
+clocks run at the shift period. In shift mode ``test_mode`` takes each reset
+pin straight to the registers of its domain and opens the clock gates, so the
+resets are held high while the chains shift. Each chain shifts on its own
+clock.
 
 .. list-table::
    :header-rows: 1
@@ -161,29 +317,137 @@ its own clock.
    * - Bits of ``scan_in``, ``scan_out``
      - Chains
      - Clock
+     - Flip-flops (synthesis)
    * - ``6e+5:6e`` for engine ``e`` (bits 23:0)
-     - engine chains
+     - six per engine
      - ``clk_core``
+     - 2,272 per engine, about 380 per chain
    * - 26:24
-     - top chains
+     - three in the top
      - ``clk_core``
+     - 1,295, about 430 per chain
    * - 27
-     - top chain
+     - one in the top
      - ``clk_ring``
+     - 381
    * - 28
-     - top chain
+     - one in the top
      - ``clk_ft``
+     - 322
 
 No chain holds more than 600 flip-flops, so a load takes at most 600 clocks
-(24 us). ``scan_out`` is meaningful only in shift mode. Only shifting is timed.
-The crossings between domains are not timed as synchronous paths, so a capture
-should pulse one clock domain at a time. Scan is not specified to keep the tap
-contents, so the processor reloads the taps after a scan test.
+(24 us). The flip-flop counts are from synthesis of commit 0a773e3. The chains
+are stitched by location in the layout, and a flush test passed on all 29
+chains (run r05). No test patterns have been generated yet. ``scan_out`` is
+meaningful only in shift mode. Only shifting is timed. The crossings between
+domains are not timed as synchronous paths, so a capture should pulse one clock
+domain at a time. Scan is not specified to keep the tap contents, so the
+processor reloads the taps after a scan test.
+
+SRAM BIST pins
+--------------
+
+The BIST ports of the eight SRAMs are tied inside the engines and are not
+brought out. Each tied input has a tie cell of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pins
+     - Tied to
+   * - ``A_BIST_EN``
+     - 0, the functional port is selected
+   * - ``A_BIST_CLK``, ``A_BIST_MEN``, ``A_BIST_WEN``, ``A_BIST_REN``
+     - 0
+   * - ``A_BIST_ADDR``, ``A_BIST_DIN``, ``A_BIST_BM``
+     - all 0
+   * - ``A_DLY``
+     - 1
+
+The chip therefore has no direct access to the SRAMs, and they are outside the
+scan chains. A memory test runs over the register ring, with ``TAP_WRITE`` and
+``TAP_READ`` on every set, victim, lag and disturber of every engine. That
+reaches every bit that the design uses. Bits 47:36 of RAM B are written as zero
+and never read.
+
+Keep-outs and routing layers
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signals and clocks
+     - Supply grid
+   * - engine
+     - Metal2 to Metal5
+     - Metal1 rails, Metal5 straps over the SRAMs only, vertical TopMetal1
+       straps 5 um wide and 80 um apart for each net (the engine's supply pins)
+   * - top
+     - Metal2 to TopMetal1
+     - Metal1 rails, TopMetal1 straps 4 um wide at 60 um in the spine,
+       horizontal TopMetal2 straps (the block's supply pins)
+
+TopMetal2 carries power only. The LEF abstract is written with every occupied
+layer covered, so it blocks Metal1 to TopMetal2 over the whole outline. The
+chip places nothing inside the block and routes nothing across it. The block's rails in the channel rows, its port buffers and its TopMetal2
+straps reach the outline, so the chip keeps its own cells and rails clear of
+the outline by the kit's spacing rules.
+
+Inside the block, rows stop 2 um from each engine and 5 um in front of its pin
+edge, the channels hold no cells outside the port-buffer strips, and the first
+and last rows of the spine are removed. In the engine, rows stop 2 um from each
+SRAM and a further 8 um in front of each SRAM pin row.
+
+Views and corners
+-----------------
+
+``make handoff`` collects the views of both levels into
+``build/handoff/yvec_top/`` and ``build/handoff/yvec_engine/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Corners or modes
+   * - GDS
+     - one
+   * - LEF abstract
+     - one
+   * - Liberty
+     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+   * - Verilog netlist
+     - one with supply pins, one without
+   * - SPEF
+     - one per extraction corner: typical, slow and fast
+   * - SDC
+     - ``func`` and ``shift``
+
+Notes on the views:
+
+- The Liberty views are written from the routed level with its extracted
+  parasitics, one corner per session. They leave out the port drivers and the
+  derates, which the chip applies itself.
+- The top's Liberty view is built on the engines' Liberty views. Its timing is
+  therefore an estimate, checked against the flat analysis of run r05 given
+  under `Port budgets`_.
+- The kit's fast SRAM model is characterized at 1.32 V and -55 C, while the
+  standard cells of the fast corner are at -40 C.
+- The kit has one nominal set of extraction rules. The slow and fast SPEF files
+  carry its coupling and ground capacitance scaled by 1.12 and 0.88.
+- The engine's 327 signal pins are on its west edge on Metal3, 1.26 um apart,
+  and its supply pins are its TopMetal1 straps. In the top the east engines
+  are placed in R0 and the west engines in MY.
+- The SDC files include the port budgets above. A chip-level run replaces the
+  port delays with its own.
+- The top's LEF abstract and Liberty views have not yet been read by a
+  chip-level flow.
 
 Status
 ------
 
-Both levels pass sign-off (run r05): ``SIGNOFF PASS`` for the engine and the
-top, from a clean checkout of commit b2cfe1e built by ``make signoff``. The
-project's correlation check still fails at both levels; see the README's open
-items.
+Both levels passed sign-off in run r05 on the previous outline: ``SIGNOFF
+PASS`` for the engine and the top, from a clean checkout of commit b2cfe1e
+built by ``make signoff``. The outline of this note has not been signed off
+yet. The project's correlation check still fails at both levels, as listed
+under Open items in "Yeoville-VEC".

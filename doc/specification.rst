@@ -27,17 +27,19 @@ holds everything else. Engine ``e`` serves band ``e`` (``s_axis_tid`` = ``e``).
    * - Level
      - Module
      - Instances
-     - Contents (estimate)
+     - Contents (synthesis, run r01)
    * - band engine, hard macro
      - ``yvec_engine``
      - ``u_engine0`` (north-east), ``u_engine1`` (north-west),
        ``u_engine2`` (south-east), ``u_engine3`` (south-west)
-     - 17,000 cells and two ``RM_IHPSG13_1P_256x48_c2_bm_bist``
-       (``u_tap_ram.u_ram_a``, ``u_tap_ram.u_ram_b``)
+     - 15,236 cells, 2,272 of them flip-flops, and two
+       ``RM_IHPSG13_1P_256x48_c2_bm_bist`` (``u_tap_ram.u_ram_a``,
+       ``u_tap_ram.u_ram_b``)
    * - top
      - ``yvec_top``
      - one
-     - 12,000 cells of its own, including the ring node ``u_ring_node``
+     - 5,113 cells of its own, 1,998 of them flip-flops, including the ring
+       node ``u_ring_node``
 
 Each level has a sign-off configuration named after its module. The modes
 are ``func`` and ``shift``. The number of multiplier lanes per engine is the
@@ -160,6 +162,51 @@ At each lane count the sets fill the 256 words of the macro. One set is
 live, one can be loading and one pending, and the rest are held ready to switch
 at a symbol boundary. The live and pending sets belong to the engine, in the
 core domain, and a switch request travels in order with the tap accesses.
+
+SRAM access
+~~~~~~~~~~~
+
+Reads are most of the SRAM power (about 38 pJ each), so each macro is enabled
+only in the cycles that use it. The pin registers are loaded in an issue cycle
+or in the cycle that serves a tap command, and the macro acts on the next edge,
+which is the SRAM access stage of the pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle of the engine
+     - RAM A
+     - RAM B
+   * - issue cycle of a vector
+     - read at ``{set, victim, word}``
+     - read at the same address
+   * - tap read served, lane 0 to 3
+     - read
+     - idle
+   * - tap read served, lane 4 and up
+     - idle
+     - read
+   * - tap write served, lane 0 to 3
+     - write, ``A_BM`` on that lane
+     - idle
+   * - tap write served, lane 4 and up
+     - idle
+     - write, ``A_BM`` on that lane and the unused top bits
+   * - ``SWITCH``, refused write, bad address or op 3
+     - idle
+     - idle
+   * - any other cycle, and every cycle of an engine reset
+     - idle
+     - idle
+
+A read has ``A_MEN`` and ``A_REN`` high and ``A_WEN`` low, a write has
+``A_MEN`` and ``A_WEN`` high and ``A_REN`` low, and an idle macro has all
+three low. Each macro is therefore read 8 x ceil(28 / ``LANES``) times per
+vector, 32 at 7 lanes, in consecutive cycles whose address counts through the
+victims and words of one set. An engine makes 64 reads per vector. A tap command
+is served between issue windows and makes at most one access, on the macro that
+holds its lane. Because no port of the engine shows an extra read, these rules
+are checked at the macro pins by the engine-level testbench ``yvec_sram_tb``.
 
 Ring node
 ---------
@@ -313,8 +360,9 @@ load that stage and shorten its time to resolve.
      - ``clk_ft``
      - bit 28
 
-The engine has about 2,400 flip-flops by estimate, about 400 per chain. In the
-top the feed-through alone fills 320 of the ``clk_ft`` chain's 600 places.
+At synthesis the engine has 2,272 flip-flops, about 380 per chain. The top has
+1,295 on ``clk_core`` (about 430 per chain), 381 on ``clk_ring`` and 322 on
+``clk_ft``, where the feed-through alone takes 320 of the chain's 600 places.
 
 Floorplan
 ---------
@@ -450,6 +498,193 @@ Figures marked as estimates rest on the cell estimate or on placement
 assumptions. The floorplan stage and the sign-off checks measure the real ones,
 and the run records hold them.
 
+Cell counts
+~~~~~~~~~~~
+
+The block was planned at about 80,000 cells: 17,000 in each engine (2,400
+flip-flops and 14,600 other cells) and 12,000 of the top's own. Synthesis of the
+full design at ``LANES`` = 7, with every function of this specification, gives
+66,057, 17% fewer.
+
+Every count here is from synthesis, before scan replacement and before the
+buffers of placement, repair and the clock tree. Like the flow's synthesis
+summary, the counts include flip-flops and clock gates and leave out buffers
+and tie cells. Sign-off's ``synth_cells`` figure counts those as well (16,069
+for the engine and 5,442 for the top, run r05).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned cells
+     - Flip-flops
+     - Cells
+   * - engine, each
+     - 17,000
+     - 2,272
+     - 15,236
+   * - top, own cells
+     - 12,000
+     - 1,998
+     - 5,113
+   * - block, four engines and the top
+     - 80,000
+     - 11,086
+     - 66,057
+
+These totals are from the flow's flattened synthesis in run r01 (commit
+60f2338). Synthesis of commit 0a773e3, with the same RTL and synthesis script,
+gives the same counts.
+
+The flow flattens the design before mapping, so its summary has no figure per
+unit. The two unit tables come from a second synthesis of commit 0a773e3 with
+the flow's script and settings, hierarchy kept for the count. Each unit is then
+mapped on its own, without constant propagation or shared logic across its
+ports, so the units add up to 8.2% more cells than the flattened engine and
+4.4% more than the flattened top. The floorplan uses the flattened netlist.
+
+.. list-table:: Engine units (synthesis, hierarchy kept)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Flip-flops
+     - Cells
+   * - multiplier lanes, 73 flip-flops and 1,502 cells each
+     - ``g_lane[0]`` to ``g_lane[6]``
+     - 511
+     - 10,514
+   * - vector start, slot counter, line-and-lag select
+     - ``u_issue``
+     - 147
+     - 2,361
+   * - adder tree
+     - ``u_adder_tree``
+     - 31
+     - 1,003
+   * - history, four vectors
+     - ``u_history``
+     - 512
+     - 513
+   * - accumulator
+     - ``u_accumulate``
+     - 38
+     - 424
+   * - output buffer
+     - ``u_out_buffer``
+     - 262
+     - 423
+   * - tap command port, live and pending sets
+     - ``u_tap_port``
+     - 58
+     - 419
+   * - slot data beside the SRAM access
+     - ``u_slot_delay``
+     - 284
+     - 284
+   * - finish stage and result vector
+     - ``u_finish``
+     - 130
+     - 196
+   * - SRAM pin registers and tap capture
+     - ``u_tap_ram``
+     - 117
+     - 147
+   * - holding register
+     - ``u_holding``
+     - 131
+     - 139
+   * - slot data beside the lanes and the adder tree
+     - ``u_word_delay``
+     - 69
+     - 69
+   * - sum of the units
+     -
+     - 2,290
+     - 16,492
+   * - flattened, as the flow maps it
+     -
+     - 2,272
+     - 15,236
+
+.. list-table:: Top units (synthesis, hierarchy kept, engines as black boxes)
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Flip-flops
+     - Cells
+   * - ring node
+     - ``u_ring_node``
+     - 496
+     - 2,210
+   * - of which ring side (word path, frame decode, node registers)
+     - ``u_ring_node.u_port``
+     - 129
+     - 779
+   * - of which command queue and outcome table
+     - ``u_ring_node.u_queue``
+     - 264
+     - 998
+   * - of which core-side receiver
+     - ``u_ring_node.u_receiver``
+     - 49
+     - 149
+   * - of which tap bus
+     - ``u_ring_node.u_tap_bus``
+     - 52
+     - 278
+   * - of which core reset flag synchronizer
+     - ``u_ring_node.u_core_reset_sync``
+     - 2
+     - 6
+   * - output merge
+     - ``u_output_merge``
+     - 790
+     - 2,196
+   * - input skid buffer and distribution
+     - ``u_input_dist``
+     - 400
+     - 586
+   * - feed-through, two stages
+     - ``u_ft_south``, ``u_ft_north``
+     - 320
+     - 320
+   * - reset synchronizers and the engines' reset copy
+     - ``u_core_reset_sync``, ``u_ring_reset_sync``, ``u_ft_reset_sync``,
+       ``u_engine_reset_sync``
+     - 8
+     - 20
+   * - test-mode select of the engines' reset
+     - ``yvec_top`` itself
+     - 0
+     - 4
+   * - sum of the units
+     -
+     - 2,014
+     - 5,336
+   * - flattened, as the flow maps it
+     -
+     - 1,998
+     - 5,113
+
+The top's estimate was the larger miss, by a factor of 2.3. At its 1,998
+flip-flops, 12,000 cells would have meant six cells per flip-flop, close to the
+engine's 6.7, but the top has 2.6. Most of its registers only hold and pass
+data. The feed-through has one cell per flip-flop, the input distribution 1.5
+and the output merge 2.8, and only the ring node, with its frame decode, queue
+and outcome table, reaches 4.5. The engine's density comes from its multiplier
+lanes and adder tree, which hold 70% of its cells, and the top has no such
+arithmetic.
+
+The engine came out 10% below its estimate, with 5% fewer flip-flops (2,272
+against 2,400) and 11% fewer other cells (12,964 against 14,600). Its estimate
+was not split by unit, so the difference cannot be placed in any one of them.
+
+Neither miss set a size. The engine's outline follows its synthesized area (see
+`Engine area`_), and the spine's width is set by its wiring rather than by its
+cells (run r04).
+
 Engine area
 ~~~~~~~~~~~
 
@@ -472,6 +707,14 @@ so the outline follows the netlist. At the first synthesis (run r01) the cells
 at their scan size take 268,916 um2, which gives an engine of
 696.48 x 1,122.66 um at 53.98% utilization.
 
+To bring the die to about 1.4:1 with the wider spine (see `Die outline`_), the
+column beside the SRAM was narrowed from 90 to 76 um. The core is then
+596.48 + 76 = 672.48 um wide (1,401 sites), and the height at 54% becomes
+1,134.00 um (300 rows). The engine measures 682.08 x 1,149.12 um, 783,792 um2,
+at 53.8% utilization at the start of placement (run r06). The pins and the
+cells that face them keep 76 um beside RAM A and RAM B, and the logic between
+the SRAMs gains seven rows (26.46 um).
+
 Die outline
 ~~~~~~~~~~~
 
@@ -482,15 +725,29 @@ We therefore stand the die on its long side.
 - The width is 2 x 696.5 + 237 (spine) = 1,630 um.
 - The height is 2 x 1,103.8 + 50 (channel) = 2,257.6 um, about 2,260 um.
 - Height to width is 2,257.6 / 1,630 = 1.385, about 1.4:1.
-- The spine is 237 x 2,258 um = 0.535 mm2. The 12,000 cells of the top at the
-  engine's average of 15.4 um2 take about 185,000 um2 (estimate), 35% of it.
+- The spine is 237 x 2,258 um = 0.535 mm2. The top's own cells were planned at
+  12,000, which at the engine's average of 15.4 um2 would take about
+  185,000 um2, 35% of it. Synthesis gives 5,113 (see `Cell counts`_), and the
+  routed top's own cells take 217,240 um2 (run r05 sign-off), 31% of the
+  310.08 x 2,294.46 um spine of that run.
 
 The first implemented floorplan (run r01) kept the spine at 250.08 um and took
 the engine height from the netlist. Global routing of the top then overflowed
-in the spine (run r04), and the spine was widened to 310.08 um. The die is
-2 x 696.48 + 310.08 = 1,703.04 um wide and 2 x 1,122.66 + 49.14 = 2,294.46 um
-high, 1.347:1 (against about 1.4:1), with channels of 49.14 um (13 rows of
-3.78 um). Both levels passed sign-off on this floorplan (run r05).
+in the spine (run r04), and the spine was widened to 310.08 um. With the
+696.48 x 1,122.66 um engine the die was 1,703.04 x 2,294.46 um, 1.347:1, and
+both levels passed sign-off on it (run r05).
+
+The spine stays at 310.08 um and the channels at 49.14 um (13 rows of
+3.78 um). The taller, narrower engine of `Engine area`_ restores the ratio:
+
+- The width is 2 x 682.08 + 310.08 = 1,674.24 um.
+- The height is 2 x 1,149.12 + 49.14 = 2,347.38 um.
+- Height to width is 2,347.38 / 1,674.24 = 1.402.
+- The area is 3.930 mm2, against the outline goal of 3.95 mm2.
+
+The floorplan check holds the ratio between 1.38 and 1.42. At the engine it
+works out the top outline from the engine outline, the spine and the channel,
+so CI holds the ratio before the top is built.
 
 Routing tracks
 ~~~~~~~~~~~~~~

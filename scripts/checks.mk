@@ -7,7 +7,7 @@ CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 CHECK_THREADS ?= 2
 
-.PHONY: scan-flush reset-xcheck flat-timing correlation checks
+.PHONY: scan-flush reset-xcheck flat-timing correlation sram-access antenna-strict checks
 
 # Yosys leaves out the clock gates and writes the latches as combinational processes, so both
 # come from scripts/cell_models.v instead.
@@ -27,8 +27,30 @@ flat-timing:
 correlation:
 	@BUILD=$(BUILD) python3 scripts/correlation.py $(LEVEL)
 
+# The SRAM pins of one engine, on the RTL with the kit's SRAM model: every access is an issue
+# read or belongs to a tap command, and each RAM is read 32 times a vector.
+SRAM_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+  $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+sram-access:
+	@rm -rf $(CHECKS_DIR)/sram-access
+	@mkdir -p $(CHECKS_DIR)/sram-access
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --Mdir $(CHECKS_DIR)/sram-access/obj --top-module yvec_sram_tb -j 4 $(SRAM_MODELS) scripts/cell_models.v \
+	  $(ENGINE_FILES) tb/yvec_sram_tb.sv > $(CHECKS_DIR)/sram-access/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/sram-access/build.log; echo "sram-access: FAIL (no build)"; exit 1; }
+	@$(CHECKS_DIR)/sram-access/obj/Vyvec_sram_tb > $(CHECKS_DIR)/sram-access/run.log 2>&1; \
+	grep -E '^(SUMMARY|BENCH|ERROR)' $(CHECKS_DIR)/sram-access/run.log | head -20; \
+	if grep -q '^BENCH PASS' $(CHECKS_DIR)/sram-access/run.log; then echo "sram-access: PASS"; \
+	else echo "sram-access: FAIL"; exit 1; fi
+
+# The kit's antenna deck with a diode counted only where its own net has one, on a level's GDS.
+# It takes about 12 minutes on the top, so it runs on its own and not within checks.
+antenna-strict:
+	@WORK=$(CHECKS_DIR)/antenna-$(LEVEL) scripts/antenna_strict.sh $(LEVEL)
+
 # Every check on both levels, in turn, with a count at the end.
-CHECK_GOALS := "scan-flush LEVEL=yvec_engine" "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=rtl" \
+CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
   "correlation LEVEL=yvec_engine" "correlation LEVEL=yvec_top"
 

@@ -67,10 +67,17 @@ module yvec_tb;
   );
 
   // CLOCKS
+  // The core clock can be held low without moving its edges off their grid, so the phase
+  // against clk_ring is the same after a pause.
+  bit core_clock_run = 1;
+
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 7.5;
     #1.3;
-    forever #(core_period / 2.0) clk_core = ~clk_core;
+    forever begin
+      #(core_period / 2.0);
+      if (core_clock_run || clk_core) clk_core = ~clk_core;
+    end
   end
 
   initial begin
@@ -1869,6 +1876,133 @@ module yvec_tb;
     command(OP_TAP_WRITE, 0, 1, 3, 0, 2, 'h155);
     `EXPECT(G_OUTCOME, switch_result == RESULT_OK && result_seen[RESULT_REFUSED_LIVE] == 1,
             "a write to the live set after the core resets was not refused")
+
+    scan_reset_pulse();
+    reset_stage_sweep();
+  endtask
+
+  // RESET PULSE IN TEST MODE
+  // With test_mode high a pulse on rst_core_n must clear the core domain and the engines while
+  // clk_core stands still, and release them with the pin. Band 0 holds a live and a pending set
+  // beforehand, so ENGINE_STATUS shows whether the engine saw the pulse.
+  task automatic scan_reset_pulse();
+    command(OP_SWITCH, 0, 2);
+    status_exact(0, status_data(1, 2));
+
+    core_clock_run = 0;
+    @(negedge clk_core);
+    #1;
+    test_mode = 1;
+    #10;
+    rst_core_n = 0;
+    #15;
+    rst_core_n = 1;
+    #10;
+    `EXPECT(G_RESET, !s_axis_tready && !m_axis_tvalid, "s_axis_tready or m_axis_tvalid high after a reset pulse with clk_core stopped")
+    core_clock_run = 1;
+    @(posedge clk_core);
+    #0.1;
+    `EXPECT(G_RESET, s_axis_tready, "in test mode s_axis_tready did not rise on the first clk_core edge after the reset pulse")
+
+    // Back to functional mode only after the ring-side stages have refilled, so CORE_IN_RESET
+    // does not fall a second time.
+    wait_ring(4);
+    test_mode = 0;
+    clear_flag();
+    status_all_after_reset();
+
+    // In test mode the clock gates stood open and the history took whatever the input registers
+    // held, so a functional reset clears it before any vector is sent.
+    rst_core_n = 0;
+    wait_core(6);
+    rst_core_n = 1;
+    clear_flag();
+  endtask
+
+  // ENGINE RESET STAGE
+  // A tap write is sent and the pin falls a whole number of core cycles later. The first fall
+  // that no longer loses the write is found in test mode, where the engines take the pin, and
+  // in functional mode, where their reset follows the synchronized one by two edges. The
+  // functional step must come two or three cycles earlier.
+  localparam int STAGE_PHASE = 277;  // 0.1 ns units in 120 ns, a clk_ring rising edge 0.15 ns after a clk_core one
+  localparam int STAGE_STEPS = 64;
+  int stage_value = 300;
+
+  task automatic stage_trial(input bit scan, input int step, output bit landed);
+    int code;
+    int value;
+    real start;
+    stage_value = (stage_value + 211) % 4096;
+    value = signed_tap(stage_value);
+
+    // Every trial starts on the same edge pair, so the crossing takes the same number of
+    // cycles each time.
+    test_mode = scan;
+    start = $realtime;
+    for (int tries = 0; tries < 6 && longint'($floor(start * 10.0 + 0.5)) % 1200 != STAGE_PHASE; tries++) begin
+      @(posedge clk_ring);
+      start = $realtime;
+    end
+    fork
+      begin
+        #(2.0 + step * core_period);
+        rst_core_n = 0;
+      end
+    join_none
+    issue(make_request(OP_TAP_WRITE, 2, 5, 3, 1, 4, value), code);
+    if (longint'($floor(start * 10.0 + 0.5)) % 1200 != STAGE_PHASE)
+      fail(G_SCENARIO, $sformatf("reset stage trial started at %0.3f ns, off the edge pair", start));
+    wait (!rst_core_n);
+    wait_core(6);
+    rst_core_n = 1;
+    if (scan) begin
+      wait_ring(4);
+      test_mode = 0;
+      rst_core_n = 0;
+      wait_core(6);
+      rst_core_n = 1;
+    end
+
+    run_requests();
+    clear_flag();
+    command(OP_TAP_READ, 2, 5, 3, 1, 4);
+    landed = last_data == 16'(value);
+    $display("NOTE reset stage trial: test_mode %0d, step %0d, write %0s", scan, step, landed ? "landed" : "lost");
+  endtask
+
+  task automatic stage_threshold(input bit scan, output int first_landed);
+    int low;
+    int high;
+    int middle;
+    bit landed;
+    low = 0;
+    high = STAGE_STEPS;
+    stage_trial(scan, low, landed);
+    `EXPECT(G_RESET, !landed, $sformatf("a tap write landed though rst_core_n fell as it was sent (test_mode %0d)", scan))
+    stage_trial(scan, high, landed);
+    `EXPECT(G_RESET, landed, $sformatf("a tap write was lost though rst_core_n fell %0d cycles after it was sent (test_mode %0d)",
+                                       high, scan))
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      stage_trial(scan, middle, landed);
+      if (landed) high = middle;
+      else low = middle;
+    end
+    first_landed = high;
+  endtask
+
+  task automatic reset_stage_sweep();
+    int scan_step;
+    int functional_step;
+    idle_percent = 0;
+    stage_threshold(1, scan_step);
+    stage_threshold(0, functional_step);
+    idle_percent = 25;
+    $display("NOTE a tap write sent before the pin fell lands from step %0d in test mode and from step %0d in functional mode",
+             scan_step, functional_step);
+    `EXPECT(G_RESET, scan_step - functional_step >= 2 && scan_step - functional_step <= 3,
+            $sformatf("functional mode kept the engines running %0d cycles longer than test mode after the pin fell, expected 2 or 3",
+                      scan_step - functional_step))
   endtask
 
   // RING RESET
