@@ -32,10 +32,21 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # reach them. Metal5 straps cross every pin column over the macro and join TopMetal1 above.
 # The 10.5 um pitch puts three straps of each net into the VDD! band (the 39 um next to the pin
 # edge) and seven into the VDDARRAY! band.
-define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 10.5 -spacing 3.25 -offset 2.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+#
+# pdngen counts the offset from the placed macro's lower edge whatever its orientation. RAM B
+# is mirrored, so its own grid counts back from the pin edge to put every strap where RAM A
+# has it. With one offset for both, RAM B's last strap ended 0.02 um short of its pin row,
+# and a short between that strap and a data input net outlasted every router iteration.
+set sram_height [expr {[[[ord::get_db] findMaster $sram_master] getHeight] / double($tech_dbu)}]
+set strap_pitch 10.5
+set pin_edge_offset 2.0
+set mirrored_offset [expr {fmod($sram_height - $pin_edge_offset, $strap_pitch)}]
+foreach {grid orient offset} [list sram_r0 R0 $pin_edge_offset sram_mx MX $mirrored_offset] {
+  define_pdn_grid -name $grid -macro -cells $sram_master -orient $orient -voltage_domains CORE -grid_over_boundary
+  add_pdn_stripe -grid $grid -layer Metal5 -width 2.0 -pitch $strap_pitch -spacing 3.25 -offset $offset
+  add_pdn_connect -grid $grid -layers {Metal4 Metal5}
+  add_pdn_connect -grid $grid -layers {Metal5 TopMetal1}
+}
 
 pdngen
 

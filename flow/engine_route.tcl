@@ -33,10 +33,32 @@ while {$antennas > 0 && $round < 4} {
   set antennas [check_antennas -report_file $level_dir/reports/antenna_$round.rpt]
 }
 
+# LAST MARKERS
+# A short against a supply strap can outlast every iteration of the router. The signal nets
+# that the markers name lose their wires and are routed again from their guides, once.
+if {$markers > 0} {
+  set handle [open $level_dir/reports/route_drc_$round.rpt]
+  set named [regexp -all -inline {net:(\S+)} [read $handle]]
+  close $handle
+  set rerouted {}
+  foreach {match name} $named {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [lsearch -exact $rerouted $name] >= 0} { continue }
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend rerouted $name
+  }
+  puts "nets routed again: [join $rerouted {, }]"
+  if {[llength $rerouted] > 0} {
+    incr round
+    set markers [route $round]
+    set antennas [check_antennas -report_file $level_dir/reports/antenna_$round.rpt]
+  }
+}
+
 set file [open $level_dir/reports/route.txt w]
 puts $file "router_drc_markers $markers"
 puts $file "antenna_violating_nets $antennas"
-puts $file "antenna_rounds [expr {$round - 1}]"
+puts $file "route_rounds $round"
 close $file
 puts [exec cat $level_dir/reports/route.txt]
 if {$markers > 0} { error "$markers router DRC markers left" }

@@ -89,3 +89,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,907,557 die (85.6%, engines counted)
+   * - r06
+     - 0a773e3, 76 um column
+     - yvec_engine
+     - extraction (analysis run)
+     - +0.257
+     - 0
+     - +0.054
+     - 0
+     - 0
+     - 783,792 die (53.8% at start)
+   * - r06
+     - 0a773e3, 76 um column
+     - yvec_top
+     - detailed route: 1 antenna net left (analysis continued)
+     - +0.326
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 3,930,077 die

@@ -10,6 +10,8 @@ deck_dir="$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks"
 [ -r "$gds" ] || { echo "antenna $level: FAIL ($gds is missing)"; exit 1; }
 [ -r "$deck_dir/antenna.drc" ] || { echo "antenna $level: FAIL (no antenna deck in the kit)"; exit 1; }
 mkdir -p "$work"
+work="$(realpath "$work")"
+gds="$(realpath "$gds")"
 
 # STRICT DECK
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
