@@ -1,4 +1,4 @@
-.PHONY: top_scan top_cts top_grt top_route top_final top_gds top_final_image top_backend top_signoff \
+.PHONY: top_scan top_cts top_grt top_route top_eco top_final top_gds top_final_image top_backend top_signoff \
   top_power_sources
 
 # SCAN
@@ -49,13 +49,25 @@ $(TOP_DIR)/08_route.odb: $(TOP_DIR)/stamps/route.sha
 
 top_route: $(TOP_DIR)/08_route.odb
 
+# ANTENNA ECO ON THE ROUTED DATABASE
+
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/08_route.odb FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_eco.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/08_eco.odb: $(TOP_DIR)/stamps/eco.sha
+	@$(RUN) eco $(TOP_DIR) $@ $(TOP_DIR)/reports/eco.txt -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_eco.tcl
+
+top_eco: $(TOP_DIR)/08_eco.odb
+
 # FILL, NETLIST, CONSTRAINTS AND PARASITICS
 
 TOP_FINAL := $(addprefix $(TOP_DIR)/,final.odb final.def final.v final.sdc \
   final_slow.spef final_typ.spef final_fast.spef reports/final_timing.rpt)
 
-$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_route.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_eco.odb FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_eco.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sha

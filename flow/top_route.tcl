@@ -48,8 +48,7 @@ puts [exec cat $level_dir/reports/route.txt]
 if {$markers > 0} { error "detailed route left $markers DRC markers" }
 # A few nets can stay over the ratio when the router joins every new diode on Metal3 while the
 # gate takes a long Metal2 run (a feed-through register's D pin in runs r06 and r07). Up to two
-# are listed and left to the sign-off's antenna check and the strict antenna deck; more stop the
-# stage.
+# are listed and left to the antenna ECO stage; more stop the stage.
 if {$antenna_nets > 2} { error "detailed route left $antenna_nets nets with antenna violations" }
 if {$antenna_nets > 0} {
   set handle [open $level_dir/reports/route_antennas.rpt]
