@@ -7,9 +7,9 @@ and times ``yvec_top`` only. The engine's views are handed over as well, for
 flat timing and for debug. Ports, registers and the ring protocol are specified
 in "Yeoville-VEC interface", and the floorplan in "Yeoville-VEC specification".
 
-Figures measured on a layout name the run that made them. The last layout run,
-r05, was made on the previous outline of 1,703.04 x 2,294.46 um. Its figures
-stand until the block has been rebuilt on the outline given below.
+Figures measured on a layout name the run that made them. Runs up to r05 used
+the previous outline of 1,703.04 x 2,294.46 um, and run r07 the outline given
+below.
 
 Outline and orientation
 -----------------------
@@ -34,8 +34,8 @@ The block is a rectangle 1.402 times as tall as it is wide, with its origin at
 the lower left corner. The engines fill the four corners. Between them run the
 310.08 um spine (x from 682.08 to 992.16 um) and, between the upper and lower
 engine of each column, a 49.14 um channel (y from 1,149.12 to 1,198.26 um).
-The outline follows from the floorplan scripts and has not been built yet. Run
-r05 had engines of 696.48 x 1,122.66 um and the same spine and channels.
+Run r07 was built on this outline. Run r05 had engines of 696.48 x 1,122.66 um
+and the same spine and channels.
 
 The block may be placed in R0, MX, MY or R180 only. Each engine holds two
 ``RM_IHPSG13_1P_256x48_c2_bm_bist``, which the kit allows in those four
@@ -53,23 +53,23 @@ Pins
      - Ports
      - Pins
      - Layers
-     - Span along the edge (run r05)
+     - Span along the edge (run r07)
    * - west
      - ``clk_core``, ``rst_core_n``, ``s_axis_*``
      - 135
      - Metal3, Metal5
-     - y 1,126.86 to 1,164.24 um
+     - y 1,153.32 to 1,190.70 um
    * - east
      - ``m_axis_*``
      - 133
      - Metal3, Metal5
-     - y 1,126.86 to 1,164.24 um
+     - y 1,153.32 to 1,190.70 um
    * - north
      - ``ring_in_*``, ``clk_ring``, ``rst_ring_n``, ``ring_out_*``,
        ``ft_out_data``
      - 230
      - Metal2, Metal4
-     - x 796.80 to 906.24 um
+     - x 782.40 to 891.84 um
    * - south
      - ``ft_in_data``, ``clk_ft``, ``rst_ft_n``, ``scan_en``, ``test_mode``,
        ``scan_in``, ``scan_out``
@@ -83,9 +83,7 @@ the port buffers, starting one row above the lower engine. The north and south
 pins are centred on the spine, 0.96 um apart on each layer, in the order of the
 table (west to east) and by name within a group. Every pin is 0.2 um wide, the
 minimum width of its layer, and 1.0 um deep at the die edge. The exact
-positions are in the LEF abstract. On the new outline the spans move with the
-engine height and the spine centre, so the r05 figures above are for
-orientation only.
+positions are in the LEF abstract.
 
 Every switching port has its own ``sg13g2_buf_4`` inside the block. Those of the
 west and east ports stand in a 65 um strip of the channel at the die edge, level
@@ -101,10 +99,8 @@ pins ``VDD!`` and ``VDDARRAY!`` are joined to ``VDD`` inside, and ``VSS!`` to
 
 The supply pins are horizontal TopMetal2 straps that cross the whole die,
 10 um wide and 80 um apart for each net, with each ``VDD`` strap 20 um above a
-``VSS`` strap. In run r05 there were 29 straps of each net, ``VSS`` centred at
-y = 12.23 + 80k um and ``VDD`` at y = 32.23 + 80k um (k = 0 to 28). The pair
-nearest the channel middle sets the offset, so the positions change with the
-new engine height.
+``VSS`` strap. In run r07 there are 29 straps of each net, ``VSS`` centred at
+y = 38.69 + 80k um and ``VDD`` at y = 58.69 + 80k um (k = 0 to 28).
 
 TopMetal2 is the kit's top layer, so the chip's grid can join the straps only
 where they end. Both ends of every strap, on the west and the east die edge,
@@ -123,29 +119,29 @@ its supply fed where it really comes from.
    * - Level
      - Share
      - Fed at
-     - Measured, typical corner (run r05, estimate)
+     - Measured, typical corner (run r07, estimate)
    * - engine
      - 1.5% (18 mV)
      - the TopMetal2 crossings over its TopMetal1 pins
-     - 0.049% (0.59 mV) at 23.9 mW
+     - 0.035% (0.42 mV) at 24.0 mW
    * - top
      - 1.5% (18 mV)
      - both die-edge ends of every TopMetal2 strap, 2 um inside the edge
-     - 0.124% (1.49 mV) at 108.7 mW for the whole block
+     - 0.137% (1.64 mV) at 109.4 mW for the whole block
    * - block
      - 3% (36 mV)
      - the strap ends
-     - at most 0.173% (2.08 mV), the sum of the two
+     - at most 0.172% (2.06 mV), the sum of the two
 
 What is left for the chip is its own total budget less the block's. By budget
 the block may take 36 mV below the strap ends. With a chip budget of 5%
 (60 mV), for example, 24 mV remain for the chip's grid up to the strap ends.
-At the drop measured in run r05 the block takes only about 2 mV of it.
+At the drop measured in run r07 the block takes only about 2 mV of it.
 
 The power and drop figures are estimates. They come from the typical corner
 alone, with the typical cell and SRAM models and the activity of the
 testbench's workload. In the top's analysis each engine is represented by its abstract and
-its own run's power. At 108.7 mW the block draws about 91 mA (run r05), about
+its own run's power. At 109.4 mW the block draws about 91 mA (run r07), about
 1.6 mA at each strap end.
 
 Clocks and resets
@@ -295,10 +291,10 @@ the pin to its synchronizer and no hold check. ``scan_en`` and ``test_mode`` are
 held at 0 in func and at 1 in shift. The cells and wires are derated by 5% early
 and late.
 
-At sign-off (run r05) the top had +0.156 ns of setup slack (func, slow corner)
-and +0.079 ns of hold slack (func, fast corner). The top's sign-off times the
+At sign-off (run r07) the top had +0.348 ns of setup slack (func, slow corner)
+and +0.077 ns of hold slack (func, fast corner). The top's sign-off times the
 engines through their Liberty views. A flat analysis with each engine's own
-netlist and parasitics gave +0.154 ns and +0.078 ns (run r05).
+netlist and parasitics gave +0.154 ns and +0.078 ns on the layout of run r05.
 
 Scan
 ----
@@ -440,8 +436,11 @@ Notes on the views:
   are placed in R0 and the west engines in MY.
 - The SDC files include the port budgets above. A chip-level run replaces the
   port delays with its own.
-- The top's LEF abstract and Liberty views have not yet been read by a
-  chip-level flow.
+- ``make handoff-check`` reads the top's LEF and Liberty views in a fresh
+  session, links a wrapper of ``yvec_top`` and compares the port slack of each
+  clock with the flat top timed as the sign-off times it, within 100 ps. It
+  passed 42 of 42 comparisons on a trial build of this flow; its result on
+  the release build is in the release record.
 
 Status
 ------

@@ -109,3 +109,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die
+   * - r07
+     - bca4fb9
+     - yvec_engine
+     - sign-off: PASS
+     - +0.417
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 783,792 die (53.8% at start)
+   * - r07
+     - bca4fb9
+     - yvec_top
+     - sign-off: FAIL on antenna (1 net), then antenna ECO (1d24c4b)
+     - +0.348
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 3,930,077 die
