@@ -15,16 +15,16 @@ yvec_engine,timed_endpoints,14290
 yvec_engine,wire_length_um,794189
 yvec_top,bench_latency_cycles,45
 yvec_top,bench_vector_interval_cycles,32.25
-yvec_top,cell_area_um2,217240
-yvec_top,core_area_um2,3.90756e+06
-yvec_top,die_area_um2,3.90756e+06
+yvec_top,cell_area_um2,224964
+yvec_top,core_area_um2,3.93008e+06
+yvec_top,die_area_um2,3.93008e+06
 yvec_top,excepted_endpoints,1894
 yvec_top,exceptions,16
-yvec_top,hold_slack_ns,0.078864
+yvec_top,hold_slack_ns,0.077139
 yvec_top,max_delays_ns,7.5
 yvec_top,period_ns,7.5
-yvec_top,power_mw,108.689
-yvec_top,setup_slack_ns,0.156163
+yvec_top,power_mw,109.403
+yvec_top,setup_slack_ns,0.351501
 yvec_top,synth_cells,5442
 yvec_top,timed_endpoints,11541
-yvec_top,wire_length_um,1.70828e+06
+yvec_top,wire_length_um,1.7164e+06
