@@ -129,3 +129,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die
+   * - r08
+     - 1d24c4b (release run, read with 8ffccb0)
+     - yvec_engine
+     - sign-off: PASS, clean checkout
+     - +0.417
+     - 0
+     - +0.063
+     - 0
+     - 0
+     - 783,792 die (53.8% at start)
+   * - r08
+     - 1d24c4b (release run, read with 8ffccb0)
+     - yvec_top
+     - sign-off: PASS, clean checkout
+     - +0.352
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 3,930,077 die
