@@ -78,14 +78,63 @@ Project checks of this run:
 Release bars
 ------------
 
-``signoff run --release`` was run on the main build of the same commit
-(engine of bca4fb9, unchanged since; top of 1d24c4b with its ECO at 6
-threads), not on the clean-checkout build:
+``signoff run --release`` on both levels, in the same clean checkout and on
+its build, after ``make signoff``:
 
 - ``SIGNOFF PASS yvec_engine: 30 passed; not applicable: frozen, rebuilt,
   levels, faults``
 - ``SIGNOFF PASS yvec_top: 31 passed; not applicable: frozen, rebuilt,
   faults``
 
-The top's note: ``not a full proof: 29 of 7478 compare points rest on 20000
-random cycles (u_accumulate.word_sum[10], ...)``.
+The same bars had passed on the main build of the same commit before. The
+top's equivalence check notes ``not a full proof: 29 of 7478 compare points
+rest on 20000 random cycles (u_accumulate.word_sum[10], ...)``.
+
+Hand-off views
+--------------
+
+``make handoff`` and then ``make handoff-check`` in the same clean checkout,
+after ``make signoff``, rebuilt no stage and wrote both levels' views to
+``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - yvec_engine (bytes)
+     - yvec_top (bytes)
+   * - GDS
+     - 20,432,080
+     - 38,459,912
+   * - LEF abstract
+     - 53,558
+     - 125,553
+   * - netlist, without and with supply pins
+     - 2,098,586 and 2,644,266
+     - 1,519,366 and 1,843,438
+   * - Liberty, slow / typ / fast
+     - 264,619 / 264,617 / 264,620
+     - 577,475 / 577,461 / 577,455
+   * - SPEF, slow / typ / fast
+     - 16,950,660 / 16,950,657 / 16,950,660
+     - 12,602,458 / 12,605,670 / 12,612,855
+   * - SDC, func / shift
+     - 141,919 / 141,932
+     - 303,560 / 303,619
+
+``make handoff-check`` read the top's views in a fresh session per corner
+(the kit's LEFs, both levels' LEFs and the top's Liberty), linked a wrapper
+of ``yvec_top`` and compared the port slack of each clock, inputs and outputs
+apart, with the flat top timed as the sign-off times it:
+``handoff-check: PASS (42 of 42 comparisons within tolerance)``. The largest
+difference was 64 ps (slow, setup, ``clk_ft`` outputs) against a tolerance of
+100 ps, and the flat session matched the sign-off's worst slack within 5 ps at
+every corner. Shift mode, resets, ``scan_en`` and ``test_mode`` have no
+func budget and were not compared.
+
+CI
+--
+
+``.ci/run`` on a clean checkout of 57d2982 (the commit that records this
+run, documents only after 1d24c4b), empty HOME: ``ci: 9 passed, 0 failed``
+in 11 minutes.
