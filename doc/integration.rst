@@ -291,10 +291,10 @@ the pin to its synchronizer and no hold check. ``scan_en`` and ``test_mode`` are
 held at 0 in func and at 1 in shift. The cells and wires are derated by 5% early
 and late.
 
-At sign-off (run r07) the top had +0.348 ns of setup slack (func, slow corner)
+At sign-off (run r08) the top had +0.352 ns of setup slack (func, slow corner)
 and +0.077 ns of hold slack (func, fast corner). The top's sign-off times the
 engines through their Liberty views. A flat analysis with each engine's own
-netlist and parasitics gave +0.154 ns and +0.078 ns on the layout of run r05.
+netlist and parasitics gave +0.348 ns and +0.063 ns (run r08).
 
 Scan
 ----
@@ -334,7 +334,7 @@ clock.
 No chain holds more than 600 flip-flops, so a load takes at most 600 clocks
 (24 us). The flip-flop counts are from synthesis of commit 0a773e3. The chains
 are stitched by location in the layout, and a flush test passed on all 29
-chains (run r05). No test patterns have been generated yet. ``scan_out`` is
+chains (run r08). No test patterns have been generated yet. ``scan_out`` is
 meaningful only in shift mode. Only shifting is timed. The crossings between
 domains are not timed as synchronous paths, so a capture should pulse one clock
 domain at a time. Scan is not specified to keep the tap contents, so the
@@ -425,7 +425,7 @@ Notes on the views:
   parasitics, one corner per session. They leave out the port drivers and the
   derates, which the chip applies itself.
 - The top's Liberty view is built on the engines' Liberty views. Its timing is
-  therefore an estimate, checked against the flat analysis of run r05 given
+  therefore an estimate, checked against the flat analysis of run r08 given
   under `Port budgets`_.
 - The kit's fast SRAM model is characterized at 1.32 V and -55 C, while the
   standard cells of the fast corner are at -40 C.
@@ -445,8 +445,9 @@ Notes on the views:
 Status
 ------
 
-Both levels passed sign-off in run r05 on the previous outline: ``SIGNOFF
-PASS`` for the engine and the top, from a clean checkout of commit b2cfe1e
-built by ``make signoff``. The outline of this note has not been signed off
-yet. The project's correlation check still fails at both levels, as listed
-under Open items in "Yeoville-VEC".
+Release 1.0 is signed off on the outline of this note. A clean checkout
+built with ``make signoff`` (run r08) gave ``SIGNOFF PASS`` for the engine
+and the top, and ``signoff run --release`` passed at both levels. The
+project's correlation check still fails at both levels, and the strict
+antenna deck finds gates over the ratio at the top, as listed under Open
+items in "Yeoville-VEC".
