@@ -7,6 +7,12 @@ set_clock_uncertainty -setup 1.2 [get_clocks clk_ring]
 set_clock_uncertainty -setup 0.3 [get_clocks clk_ft]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# TRANSITION LIMITS
+# Data nets are held to 0.75 ns and clock nets to 0.5 ns at every corner, below the Liberty
+# default of 2.5 ns. The specification derives both (Electrical limits).
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # TEST CONTROLS
 # Functional mode holds both scan controls low.
 set_case_analysis 0 [get_ports {scan_en test_mode}]

@@ -5,6 +5,12 @@ create_clock -name clk_ft -period 40 [get_ports clk_ft]
 set_clock_uncertainty -setup 1.2 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
+# TRANSITION LIMITS
+# Data nets are held to 0.75 ns and clock nets to 0.5 ns at every corner, below the Liberty
+# default of 2.5 ns. The specification derives both (Electrical limits).
+set_max_transition 0.75 [current_design]
+set_max_transition -clock_path 0.5 [all_clocks]
+
 # TEST CONTROLS
 # Shift mode holds both scan controls high.
 set_case_analysis 1 [get_ports {scan_en test_mode}]

@@ -952,6 +952,46 @@ uncertainty it uses 3.3 ns of its 10 ns. At the engine boundary the top gets
 2.5 ns on either side (a spine register's clock-to-output and about 1 mm of
 wire), and the engine keeps 5 ns for its pin paths.
 
+Electrical limits
+~~~~~~~~~~~~~~~~~
+
+Every data net is held to a transition of 0.75 ns and every clock net to 0.5 ns,
+at each corner and in both modes. Both limits stand in each level's SDC as
+``set_max_transition``, so sign-off's electrical check holds them, and the flow
+repairs to them at the stage that builds each net. The figures below come from
+the kit's slow-corner Liberty and are printed by ``scripts/transition_limit.py``.
+
+- The cells' delay tables are characterized for input transitions from
+  0.0186 to 2.5074 ns, with their last two points at 1.263 and 2.5074 ns. The
+  setup and hold tables of the scan flip-flops have only four points (0.0186,
+  0.516, 1.263 and 2.507 ns). A data transition of 0.75 ns is looked up well
+  inside the range, between measured points, in every table.
+- 0.75 ns is a tenth of the 7.5 ns period. A scan flip-flop's setup
+  requirement at the slow corner grows from 0.32 ns with a sharp data edge to
+  about 0.53 ns at 0.75 ns. Timing analysis looks the requirement up at the
+  real transition, so this cost is counted in every path.
+- A slow edge lengthens the time that a receiver spends near its switching
+  threshold, so a coupled glitch moves the crossing further. At the fast corner,
+  where hold is judged, the same net switches in about half the time, so the
+  hold checks see edges well under the limit.
+- Clock nets keep 0.5 ns, so that no clock pin comes near the data limit and
+  the SRAM clock pins stay under their own Liberty limit of 0.595 ns.
+
+A minimum-size buffer (``sg13g2_buf_1``) with a 0.33 ns input transition reaches
+0.75 ns at 118 fF. The densest signal wiring at the slow corner carries
+0.229 fF/um (Metal5 at the top), so such a buffer can drive about 500 um with one
+load, and the wire's own RC adds 27 ps. Repair therefore splits every wire longer
+than 450 um, and no long net is left to a minimum-size driver. Repair keeps 20%
+of slew margin at placement and at the clock tree, where the reset fan-out is
+repaired again, because the placement estimate of wire capacitance differs from
+extraction by up to about 10%.
+
+Each level protects its own input pins against antenna charge. An
+``sg13g2_antennanp`` is placed next to every input pin, on the pin's net, so
+whatever the parent routes onto the pin is discharged inside the level. The
+LEF abstract of each level states the gate and diffusion area behind every
+signal pin.
+
 Review changes
 --------------
 

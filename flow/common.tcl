@@ -3,6 +3,11 @@ source $::env(TECH_DIR)/views.tcl
 source $::env(TECH_DIR)/layers.tcl
 source $::env(TECH_DIR)/cells.tcl
 set level_dir $::env(LEVEL_DIR)
+
+# REPAIR LIMITS
+# sg13g2_buf_1 reaches the 0.75 ns transition limit at the slow corner on about 500 um of the
+# densest signal wiring, so longer wires are split (specification, Electrical limits).
+set max_wire_length 450
 file mkdir $level_dir/reports
 
 proc read_views {{extra_lefs {}}} {
@@ -145,4 +150,49 @@ proc check_constraints {{allowed {}}} {
     error "timing constraints are incomplete: [llength $faults] items (check_setup)"
   }
   puts "constraint check: every endpoint is constrained ([llength $allowed] named exceptions)"
+}
+
+# ANTENNA PROTECTION AT THE INPUT PINS
+# Each input pin, clocks included, gets an sg13g2_antennanp on its own net just inside the
+# core, so that whatever a parent routes onto the pin is discharged within the level. Nets
+# that already carry a diode are left alone, so the same pass tops up after repair.
+proc net_has_diode {net} {
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] == $::cells_antenna} { return 1 }
+  }
+  return 0
+}
+
+proc protect_input_pins {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::cells_antenna]
+  set core [$block getCoreArea]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {[net_has_diode $net]} { continue }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    set name "pin_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
+    while {[$block findInst $name] != "NULL"} { append name _r }
+    set diode [odb::dbInst_create $block $master $name]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr count
+  }
+  return $count
+}
+
+proc check_input_pins_protected {} {
+  set bare {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND}} { continue }
+    if {![net_has_diode $net]} { lappend bare [$bterm getName] }
+  }
+  if {[llength $bare] > 0} { error "input pins whose net has no diode: [join [lrange $bare 0 9] {, }]" }
+  puts "pin diode check: every input pin's net has a diode"
 }

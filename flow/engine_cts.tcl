@@ -164,6 +164,10 @@ puts $file "stage: clock tree (placement parasitics, propagated clocks, 5% OCV)"
 close $file
 record_slack $report "after the tree, before repair"
 
+# RESET AND DATA FAN-OUT
+# The reset's buffer tree is repaired again now that the clock tree has taken its place.
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
+
 # TIMING REPAIR
 # Setup keeps 0.75 ns of margin, the drift of the worst slack from here to global route
 # (+0.699 to -0.051 ns on the 682 um engine).

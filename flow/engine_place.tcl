@@ -20,7 +20,7 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
 repair_tie_fanout -separation 5 [lindex $cells_tie_low 0]/[lindex $cells_tie_low 1]
 repair_tie_fanout -separation 5 [lindex $cells_tie_high 0]/[lindex $cells_tie_high 1]
 

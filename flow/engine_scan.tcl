@@ -8,11 +8,12 @@ set_timing_setup
 set block [ord::get_db_block]
 
 # CHAIN MEMBERS
+# Placement repair may have sized a scan flop up, so every flop with a scan data pin counts.
 set chain_count 6
 set chain_limit 600
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] == $cells_scan_flop} { lappend flops $inst }
+  if {[$inst findITerm SCD] != "NULL"} { lappend flops $inst }
 }
 proc flop_names {cells} {
   set names {}
@@ -126,7 +127,7 @@ global_connect
 # REPAIR AND LEGALIZE
 # The ends of the chains run up to a strip height to the pins.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 check_macros

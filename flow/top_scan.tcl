@@ -202,7 +202,7 @@ puts [exec cat $level_dir/reports/scan_chains.txt]
 # REPAIR AND LEGALIZE
 # The chains' long hops, and the wire from the south pins to the ring node, get buffers here.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
 detailed_placement
 check_placement -verbose
 

@@ -14,6 +14,9 @@ sdc = ["constraints/yvec_engine_func.sdc"]
 name = "shift"
 sdc = ["constraints/yvec_engine_shift.sdc"]
 
+[timing]
+max_slew_ns = 0.75
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]

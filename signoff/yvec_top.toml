@@ -23,6 +23,9 @@ sdc = ["constraints/yvec_top_func.sdc"]
 name = "shift"
 sdc = ["constraints/yvec_top_shift.sdc"]
 
+[timing]
+max_slew_ns = 0.75
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
