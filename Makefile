@@ -140,7 +140,8 @@ ifeq ($(ENGINE_VIEW_STAGE),final)
 $(ENGINE_VIEWS): $(ENGINE_DIR)/reports/views.txt
 else
 $(ENGINE_DIR)/stamps/abstract.sha: $(ENGINE_DIR)/04_place.odb FORCE
-	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_abstract.tcl $(ENGINE_DIR)/04_place.odb $(ENGINE_SDC_FILES) -- "$(TOOLS)"
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_abstract.tcl flow/engine_abstract.sh flow/lef_antenna.py \
+	  $(ENGINE_DIR)/04_place.odb $(ENGINE_DIR)/04_place.def $(ENGINE_SDC_FILES) -- "$(TOOLS)"
 
 $(ENGINE_DIR)/yvec_engine.lef: $(ENGINE_DIR)/stamps/abstract.sha
 	@$(RUN) abstract $(ENGINE_DIR) $(ENGINE_VIEWS) -- \

@@ -8,6 +8,12 @@ read_sdc $::env(SDC)
 set_timing_setup
 set block [ord::get_db_block]
 
+# PIN DIODES
+puts "antenna diodes at the input pins: [protect_input_pins]"
+global_connect
+detailed_placement
+check_placement -verbose
+
 # ROUTING RESOURCES
 # Pin access crowds Metal2 and Metal3, so global routes get the least of their capacity and
 # the detailed router keeps room there to reach the pins.
@@ -52,15 +58,17 @@ close $file
 
 # REPAIR ON ROUTED PARASITICS
 # The router follows every change, so only the nets that repair touched are routed again.
-# Setup keeps 0.2 ns because at the 200 worst endpoints extraction came out at most 0.17 ns
-# worse than the global-route estimate. Hold at the SRAM data pins loses about 0.05 ns from
-# here to extraction at the fast corner, so hold keeps 0.1 ns.
-set setup_margin 0.2
+# Setup keeps 0.25 ns because at the 200 worst endpoints extraction came out up to 0.221 ns
+# worse than the global-route estimate (r07). Hold at the SRAM data pins loses about 0.05 ns
+# from here to extraction at the fast corner, so hold keeps 0.1 ns.
+set setup_margin 0.25
 set hold_margin 0.1
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 20 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
+puts "antenna diodes at the input pins after repair: [protect_input_pins]"
+global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file $level_dir/reports/congestion_incremental.rpt
 
@@ -68,6 +76,7 @@ global_route -end_incremental -congestion_report_file $level_dir/reports/congest
 repair_antennas $cells_antenna -iterations 5 -ratio_margin 20
 global_connect
 check_placement -verbose
+check_input_pins_protected
 check_macros
 
 # RESULT

@@ -10,11 +10,11 @@ set_timing_setup
 set block [ord::get_db_block]
 set diode_master [[ord::get_db] findMaster $cells_antenna]
 
-# ANTENNA PROTECTION AT THE ENGINE EDGE
-# The engines' abstract states no gate area, so the router cannot see that a net ending on an
-# engine pin charges a gate inside it, nor that a net the engine drives ends on a long wire
-# that it cannot discharge. Each engine input gets a diode at the spine edge in front of its
-# pin, and each gate that an engine output drives gets one beside it.
+# DIODES AT THE PINS AND AT THE GATES THAT THE ENGINES DRIVE
+# Every input pin of the top gets its diode here, and each engine protects its own inputs the
+# same way. An engine output joins its net only on Metal3, the pin layer, so a gate that the
+# router reaches over Metal2 first has no discharge path below Metal3. Each gate that an
+# engine output drives gets a diode beside it.
 proc add_diode {net x y} {
   global block diode_master diode_count
   incr diode_count
@@ -24,29 +24,13 @@ proc add_diode {net x y} {
   [$diode findITerm A] connect $net
 }
 
-proc has_diode {net} {
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] == $::cells_antenna} { return 1 }
-  }
-  return 0
-}
-
-# Nets that already carry a diode are left alone, so the same pass tops up after repair.
-proc protect_engine_pins {} {
-  global block tech_dbu
-  set reach [expr {round(6.0 * $tech_dbu)}]
+proc protect_engine_loads {} {
+  global block
   foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
-    set engine [$block findInst $name]
-    set engine_box [$engine getBBox]
-    set edge_x [expr {[$engine getOrient] == "MY" ? [$engine_box xMax] + $reach : [$engine_box xMin] - $reach}]
-    foreach iterm [$engine getITerms] {
+    foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND} || [has_diode $net]} { continue }
-      if {[$iterm getIoType] == "INPUT"} {
-        set pin_box [$iterm getBBox]
-        add_diode $net $edge_x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-        continue
-      }
+      if {$net == "NULL" || [$iterm getIoType] != "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} { continue }
+      if {[net_has_diode $net]} { continue }
       foreach load [$net getITerms] {
         set load_inst [$load getInst]
         if {[$load getIoType] != "INPUT" || [[$load_inst getMaster] isBlock]} { continue }
@@ -57,8 +41,9 @@ proc protect_engine_pins {} {
 }
 
 set diode_count 0
-protect_engine_pins
-puts "antenna diodes at the engine edge: $diode_count"
+protect_engine_loads
+puts "antenna diodes at gates that the engines drive: $diode_count"
+puts "antenna diodes at the input pins: [protect_input_pins]"
 global_connect
 detailed_placement
 check_placement -verbose
@@ -101,11 +86,12 @@ set summary [list [slack_line "global route"]]
 # of margin for that. Setup keeps 0.7 ns: at the 200 worst endpoints extraction came out at
 # most 0.673 ns worse than this estimate.
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 40
+repair_design -slew_margin 40 -cap_margin 40 -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin 0.7 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
-protect_engine_pins
-puts "antenna diodes at the engine edge after repair: $diode_count"
+protect_engine_loads
+puts "antenna diodes at gates that the engines drive, after repair: $diode_count"
+puts "antenna diodes at the input pins after repair: [protect_input_pins]"
 global_connect
 clear_channels
 detailed_placement
@@ -128,16 +114,17 @@ estimate_parasitics -global_routing
 lappend summary [slack_line "antennas repaired"]
 lappend summary [clock_pin_slew]
 
-# The diodes at the engine edge must have followed their nets through every repair.
+# The diodes must have followed their nets through every repair.
 set bare {}
 foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
   foreach iterm [[$block findInst $name] getITerms] {
     set net [$iterm getNet]
-    if {$net == "NULL" || [$iterm getSigType] in {POWER GROUND} || [has_diode $net]} { continue }
-    lappend bare "$name/[[$iterm getMTerm] getName]"
+    if {$net == "NULL" || [$iterm getIoType] != "OUTPUT" || [$iterm getSigType] in {POWER GROUND}} { continue }
+    if {![net_has_diode $net]} { lappend bare "$name/[[$iterm getMTerm] getName]" }
   }
 }
-if {[llength $bare] > 0} { error "engine pins whose net has no diode: [join [lrange $bare 0 9] {, }]" }
+if {[llength $bare] > 0} { error "engine outputs whose net has no diode: [join [lrange $bare 0 9] {, }]" }
+check_input_pins_protected
 
 # REPORTS
 set report $level_dir/reports/grt_timing.rpt
