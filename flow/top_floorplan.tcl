@@ -47,7 +47,8 @@ set engine_height [expr {[$engine_master getHeight] / double($tech_dbu)}]
 # The spine is sized by its vertical wiring, not by its cells (under 30% of it). Global
 # routing of a 250 um spine found about 870 nets across its middle against about 630
 # tracks, and the overflow spilled over the engines. At 310 um and the derates of the
-# global-route stage the spine routes with margin, and the die is 1.35 times as tall as wide.
+# global-route stage the spine routes with margin. The die is then 1,674.24 x 2,347.38 um,
+# 1.402 times as tall as wide (r08).
 set spine_width [expr {round(310.0 / $tech_site_width) * $tech_site_width}]
 set channel [expr {13 * $tech_site_height}]
 set die_width [expr {2 * $engine_width + $spine_width}]

@@ -72,7 +72,7 @@ Project checks of this run:
   boundary +0.130 ns. Pass.
 - Correlation, engine: Metal5 C +5.8%; slack 63 of 200 endpoints over
   225 ps, largest 641 ps, mean -88 ps. Fail.
-- Correlation, top: Metal2 C +9.3%, TopMetal1 C -10.2%; slack 9 of 200 over,
+- Correlation, top: Metal2 C +9.5%, TopMetal1 C -10.2%; slack 9 of 200 over,
   largest 480 ps, mean +31 ps. Fail.
 
 Release bars
@@ -87,8 +87,11 @@ its build, after ``make signoff``:
   faults``
 
 The same bars had passed on the main build of the same commit before. The
-top's equivalence check notes ``not a full proof: 29 of 7478 compare points
-rest on 20000 random cycles (u_accumulate.word_sum[10], ...)``.
+engine's sign-off, in ``make signoff`` and with ``--release``, notes under its
+``rtl`` check (final netlist against the RTL) ``not a full proof: 29 of 7478
+compare points rest on 20000 random cycles (u_accumulate.word_sum[10],
+u_accumulate.word_sum[11], u_accumulate.word_sum[12] and 26 more)``. The top's
+sign-off prints no such note.
 
 Hand-off views
 --------------

@@ -27,6 +27,12 @@ flat-timing:
 correlation:
 	@BUILD=$(BUILD) python3 scripts/correlation.py $(LEVEL)
 
+# The worst setup paths at the slow corner and hold paths at the fast one, in func mode and
+# timed as sign-off times them, for a run record.
+.PHONY: path-excerpts
+path-excerpts:
+	@BUILD=$(BUILD) WORK=$(CHECKS_DIR)/path-excerpts-$(LEVEL) scripts/path_excerpts.sh $(LEVEL)
+
 # The SRAM pins of one engine, on the RTL with the kit's SRAM model: every access is an issue
 # read or belongs to a tap command, and each RAM is read 32 times a vector.
 SRAM_MODELS := $(SRAM_VIEWS)/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v \
@@ -45,14 +51,21 @@ sram-access:
 	else echo "sram-access: FAIL"; exit 1; fi
 
 # The kit's antenna deck with a diode counted only where its own net has one, on a level's GDS.
-# It takes about 12 minutes on the top, so it runs on its own and not within checks.
 antenna-strict:
 	@WORK=$(CHECKS_DIR)/antenna-$(LEVEL) scripts/antenna_strict.sh $(LEVEL)
+
+# The top's routing checked against the engine's LEF view as written and against a copy whose
+# input pins have lost their diffusion. Only the second may show antenna nets.
+.PHONY: antenna-view-probe
+antenna-view-probe:
+	@BUILD=$(BUILD) TECH_DIR=$(TECH_DIR) THREADS=$(CHECK_THREADS) WORK=$(CHECKS_DIR)/antenna-view \
+	  ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef TOP_DEF=$(TOP_DIR)/final.def scripts/antenna_view_probe.sh
 
 # Every check on both levels, in turn, with a count at the end.
 CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
-  "correlation LEVEL=yvec_engine" "correlation LEVEL=yvec_top"
+  "correlation LEVEL=yvec_engine" "correlation LEVEL=yvec_top" \
+  "antenna-strict LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_top" "antenna-view-probe"
 
 checks: $(CELL_MODELS)
 	@passed=0; failed=0; \

@@ -214,6 +214,22 @@ with open(work / "slack.txt", "w") as table:
     table.write("endpoint extracted_ns global_route_ns difference_ps\n")
     for difference, pin, slack in differences:
         table.write(f"{pin} {slack:.3f} {slack + difference:.3f} {1000 * difference:+.0f}\n")
+
+# MARGIN AT GLOBAL ROUTE
+# An endpoint that fails after extraction is among the worst endpoints compared here, so none of
+# them may have met the global-route stage's setup margin.
+stage_script = open(need(f"flow/{level.split('_')[1]}_grt.tcl")).read()
+margin = re.search(r"^set setup_margin ([\d.]+)$|^repair_timing -setup -setup_margin ([\d.]+)", stage_script, re.M)
+if not margin:
+    stop(f"no setup margin found in flow/{level.split('_')[1]}_grt.tcl")
+margin = float(margin.group(1) or margin.group(2))
+escaped = [(pin, slack, slack + difference) for difference, pin, slack in differences if slack < 0 and slack + difference >= margin]
+optimism = max((difference for difference, _, _ in differences), default=0.0)
+item("margin", not escaped,
+     f"{len(escaped)} endpoints met the {margin:.2f} ns global-route margin and fail after extraction; "
+     f"largest optimism {1000 * optimism:.0f} ps, {len([entry for entry in differences if entry[2] < 0])} endpoints fail after extraction")
+for pin, slack, global_route in escaped[:SHOWN_ENDPOINTS]:
+    print(f"  {pin}: {global_route:.3f} ns at global route, {slack:.3f} extracted")
 for difference, pin, slack in differences[:SHOWN_ENDPOINTS]:
     item("  endpoint", abs(difference) <= SLACK_TOLERANCE_NS,
          f"{pin}: {slack:.3f} ns extracted, {slack + difference:.3f} at global route ({1000 * difference:+.0f} ps)")

@@ -88,10 +88,10 @@ foreach {check delay} {setup max hold min} {
   puts $report "Worst $check paths through the engine pins"
   foreach path [lrange $crossing 0 [expr {$shown_paths - 1}]] { puts $report "  [path_line $path]" }
   puts $report ""
-  sta::with_output_to_variable detail {
-    report_checks -path_delay $delay -format full_clock_expanded -digits 3 \
-      -through [get_pins -of_objects [get_cells $engine_copies]]
-  }
+  # The body runs in the helper's own scope, so it gets the command with its values filled in.
+  sta::with_output_to_variable detail [list report_checks -path_delay $delay -format full_clock_expanded \
+    -digits 3 -through [get_pins -of_objects [get_cells $engine_copies]]]
+  if {[string first "Startpoint" $detail] < 0} { error "the $check path report holds no path" }
   puts $report $detail
 }
 close $report
