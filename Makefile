@@ -191,7 +191,7 @@ $(TOP_DIR)/03_pdn.odb: $(TOP_DIR)/stamps/pdn.sha
 	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top_pdn.tcl
 
 $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/03_pdn.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_place.tcl $(TOP_DIR)/03_pdn.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_place.tcl flow/top_procs.tcl $(TOP_DIR)/03_pdn.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/04_place.odb: $(TOP_DIR)/stamps/place.sha

@@ -4,7 +4,7 @@
 # SCAN
 
 $(TOP_DIR)/stamps/scan.sha: $(TOP_DIR)/04_place.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_scan.tcl $(TOP_DIR)/04_place.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_scan.tcl flow/top_procs.tcl $(TOP_DIR)/04_place.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/05_scan.odb: $(TOP_DIR)/stamps/scan.sha

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top_procs.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
@@ -58,7 +59,7 @@ foreach side {west east} {
     if {$side == "east" && [$box xMax] < [$die xMax] - 1000} { continue }
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] == "sg13g2_buf_4"} { lappend buffers [list [$box yMin] $inst] }
+      if {[[$inst getMaster] getName] == "sg13g2_buf_4"} { lappend buffers [list [$box yMin] $inst [$bterm getIoType]] }
     }
   }
   set buffers [lsort -integer -index 0 $buffers]
@@ -83,7 +84,9 @@ foreach side {west east} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x [lindex [$row getOrigin] 1]
     $inst setPlacementStatus FIRM
-    set_dont_touch [get_cells [$inst getName]]
+    # Only input buffers are kept from resizing. An output buffer must stay free, because repair
+    # cannot buffer the wire into a dont_touch load (RSZ-3006).
+    if {[lindex $entry 2] == "INPUT"} { set_dont_touch [get_cells [$inst getName]] }
     incr slot
     incr column
   }
@@ -100,6 +103,8 @@ repair_tie_fanout -separation 5 [lindex $cells_tie_low 0]/[lindex $cells_tie_low
 repair_tie_fanout -separation 5 [lindex $cells_tie_high 0]/[lindex $cells_tie_high 1]
 
 # DETAILED PLACEMENT
+# Buffers that split a long wire across a channel have no site there.
+clear_channels
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/top_procs.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
@@ -203,6 +204,7 @@ puts [exec cat $level_dir/reports/scan_chains.txt]
 # The chains' long hops, and the wire from the south pins to the ring node, get buffers here.
 estimate_parasitics -placement
 repair_design -slew_margin 20 -max_wire_length $max_wire_length
+clear_channels
 detailed_placement
 check_placement -verbose
 
