@@ -257,7 +257,7 @@ foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
 }
-repair_design -slew_margin 30 -cap_margin 20 -max_wire_length $max_wire_length
+puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 30 -cap_margin 20]"
 repair_timing -setup -setup_margin 0.6 -skip_buffer_removal
 lappend summary [slack_line "setup repaired"]
 repair_timing -hold -hold_margin 0.1 -skip_buffer_removal

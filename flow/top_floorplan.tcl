@@ -85,14 +85,16 @@ foreach row [$block getRows] {
   if {[$box yMin] == [$die_box yMin] || [$box yMax] == [$die_box yMax]} { odb::dbRow_destroy $row }
 }
 
-# The channels carry routing only. Their rows stay free of cells except a 65 um strip at the
-# die edge for the port buffers, which the placement stage sets there (about 135 buffers of
-# 8 sites on each side, in 10 of the 11 rows that the engines' halos leave).
-set buffer_strip 65.0
+# The channels carry routing only. Their rows stay free of cells except a strip at the die
+# edge for the port buffers, which the placement stage sets there (about 135 buffers of 8
+# sites on each side, in 10 of the 11 rows that the engines' halos leave). The west strip is
+# 90 um wide, because each of its input buffers has a 3-site pin diode beside it.
+set west_strip 90.0
+set east_strip 65.0
 set channel_low [expr {$lower_y + $engine_height}]
 set channel_high $upper_y
-create_blockage -region [list $buffer_strip $channel_low $engine_width $channel_high]
-create_blockage -region [list $east_x $channel_low [expr {$die_width - $buffer_strip}] $channel_high]
+create_blockage -region [list $west_strip $channel_low $engine_width $channel_high]
+create_blockage -region [list $east_x $channel_low [expr {$die_width - $east_strip}] $channel_high]
 
 # PINS
 # Samples enter on the west edge and leave on the east edge in the channels. About 135 pins

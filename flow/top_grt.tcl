@@ -40,10 +40,26 @@ proc protect_engine_loads {} {
   }
 }
 
+# The port nets are dont_touch for timing repair, which also refuses new pins, so they are
+# released while the pin diodes join them.
+proc protect_port_nets {} {
+  set held {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net != "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+      lappend held $net
+    }
+  }
+  set count [protect_input_pins]
+  foreach net $held { $net setDoNotTouch 1 }
+  return $count
+}
+
 set diode_count 0
 protect_engine_loads
 puts "antenna diodes at gates that the engines drive: $diode_count"
-puts "antenna diodes at the input pins: [protect_input_pins]"
+puts "antenna diodes at the input pins outside the channels: [protect_port_nets]"
 global_connect
 detailed_placement
 check_placement -verbose
@@ -86,12 +102,16 @@ set summary [list [slack_line "global route"]]
 # of margin for that. Setup keeps 0.7 ns: at the 200 worst endpoints extraction came out at
 # most 0.673 ns worse than this estimate.
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 40 -max_wire_length $max_wire_length
+puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 40 -cap_margin 40]"
+# Timing repair leaves the channel nets alone too. Within the incremental route each new cell
+# is legalized at once, and one midway along a channel has no site within reach.
+set held [hold_channel_nets]
 repair_timing -setup -setup_margin 0.7 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
+foreach net $held { $net setDoNotTouch 0 }
 protect_engine_loads
 puts "antenna diodes at gates that the engines drive, after repair: $diode_count"
-puts "antenna diodes at the input pins after repair: [protect_input_pins]"
+puts "antenna diodes at the input pins after repair: [protect_port_nets]"
 global_connect
 clear_channels
 detailed_placement

@@ -26,6 +26,8 @@ set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 # rows, and stay there. They are sg13g2_buf_4, which drives the route to the spine. The top
 # row of the channel stays empty: its gcell row lies partly over the upper engines and has
 # too few tracks for the 26 wires that a row of buffers brings.
+# Each input buffer has its pin's antenna diode on its die-edge side, so that the pin's net
+# ends within the strip. Past the strip the channel's tracks carry the buffered wires only.
 buffer_ports -buffer_cell sg13g2_buf_4
 # The supplies are joined before set_dont_touch, because global_connect leaves untouchable
 # instances alone.
@@ -35,11 +37,13 @@ set die [$block getDieArea]
 set lower_top [[[$block findInst u_engine2] getBBox] yMax]
 set upper_bottom [[[$block findInst u_engine0] getBBox] yMin]
 set site_width [expr {round($tech_site_width * $tech_dbu)}]
-set slot_width [expr {[[[ord::get_db] findMaster sg13g2_buf_4] getWidth] + $site_width}]
-set strip [expr {round(65.0 * $tech_dbu)}]
-set per_row [expr {$strip / $slot_width}]
+set diode_master [[ord::get_db] findMaster $cells_antenna]
+set buffer_width [[[ord::get_db] findMaster sg13g2_buf_4] getWidth]
+set strips [dict create west [expr {round(90.0 * $tech_dbu)}] east [expr {round(65.0 * $tech_dbu)}]]
 
 foreach side {west east} {
+  set strip [dict get $strips $side]
+
   # Rows of the channel that reach across this side's strip
   set channel_rows {}
   foreach row [$block getRows] {
@@ -59,46 +63,59 @@ foreach side {west east} {
     if {$side == "east" && [$box xMax] < [$die xMax] - 1000} { continue }
     foreach iterm [[$bterm getNet] getITerms] {
       set inst [$iterm getInst]
-      if {[[$inst getMaster] getName] == "sg13g2_buf_4"} { lappend buffers [list [$box yMin] $inst [$bterm getIoType]] }
+      if {[[$inst getMaster] getName] == "sg13g2_buf_4"} { lappend buffers [list [$box yMin] $inst $bterm] }
     }
   }
   set buffers [lsort -integer -index 0 $buffers]
-  if {[llength $buffers] > $per_row * [llength $channel_rows]} {
-    error "[llength $buffers] $side port buffers do not fit the [expr {$per_row * [llength $channel_rows]}] slots of the strip"
-  }
+
   set slot 0
   set row_index -1
+  set diodes 0
   foreach entry $buffers {
-    set inst [lindex $entry 1]
+    lassign $entry - inst bterm
     set next_row [expr {$slot * [llength $channel_rows] / [llength $buffers]}]
     if {$next_row != $row_index} {
       set row_index $next_row
-      set column 0
+      set used 0
     }
     set row [lindex $channel_rows $row_index]
-    if {$side == "west"} {
-      set x [expr {[$die xMin] + $column * $slot_width}]
-    } else {
-      set x [expr {[$die xMax] - ($column + 1) * $slot_width}]
+    set row_y [lindex [$row getOrigin] 1]
+    set cells [list $inst]
+    if {[$bterm getIoType] == "INPUT"} {
+      set diode [odb::dbInst_create $block $diode_master "pin_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"]
+      [$diode findITerm A] connect [$bterm getNet]
+      set cells [list $diode $inst]
+      incr diodes
     }
-    $inst setOrient [$row getOrient]
-    $inst setLocation $x [lindex [$row getOrigin] 1]
-    $inst setPlacementStatus FIRM
+    foreach cell $cells {
+      set width [[$cell getMaster] getWidth]
+      if {$side == "west"} {
+        set x [expr {[$die xMin] + $used}]
+      } else {
+        set x [expr {[$die xMax] - $used - $width}]
+      }
+      $cell setOrient [$row getOrient]
+      $cell setLocation $x $row_y
+      $cell setPlacementStatus FIRM
+      incr used $width
+    }
+    incr used $site_width
+    if {$used > $strip} { error "the $side port buffers overrun the [expr {$strip / $tech_dbu}] um strip in row $row_index" }
     # Only input buffers are kept from resizing. An output buffer must stay free, because repair
     # cannot buffer the wire into a dont_touch load (RSZ-3006).
-    if {[lindex $entry 2] == "INPUT"} { set_dont_touch [get_cells [$inst getName]] }
+    if {[$bterm getIoType] == "INPUT"} { set_dont_touch [get_cells [$inst getName]] }
     incr slot
-    incr column
   }
-  puts "$side port buffers set at the die edge: [llength $buffers]"
+  puts "$side port buffers set at the die edge: [llength $buffers], with $diodes pin diodes"
 }
+global_connect
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design -slew_margin 20 -max_wire_length $max_wire_length
+puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 20]"
 repair_tie_fanout -separation 5 [lindex $cells_tie_low 0]/[lindex $cells_tie_low 1]
 repair_tie_fanout -separation 5 [lindex $cells_tie_high 0]/[lindex $cells_tie_high 1]
 

@@ -43,3 +43,29 @@ proc clock_pin_slew {} {
   }
   return [format "worst clock-pin slew %.3f ns at %s" $worst $worst_pin]
 }
+
+# Nets across a channel run between a port buffer in the strip and the spine, with no site
+# between. Wire-length repair would only pile buffers at the channel mouth, stage after stage,
+# so those nets are held for it and repaired for slew, capacitance and fanout alone.
+proc hold_channel_nets {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] != "FIRM" || [[$inst getMaster] getName] != "sg13g2_buf_4"} { continue }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net == "NULL" || [$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} { continue }
+      if {[llength [$net getBTerms]] > 0} { continue }
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  return $held
+}
+
+proc repair_design_by_channel {args} {
+  set held [hold_channel_nets]
+  repair_design {*}$args -max_wire_length $::max_wire_length
+  foreach net $held { $net setDoNotTouch 0 }
+  repair_design {*}$args
+  return [llength $held]
+}

@@ -10,15 +10,17 @@ set block [ord::get_db_block]
 
 # PORT BUFFERS
 # The channel port buffers stay FIRM in their strip, but repair must be free to buffer the
-# wire that feeds them: a dont_touch load stops repair_design (RSZ-3006).
+# wire that feeds an output buffer: a dont_touch load stops repair_design (RSZ-3006). Input
+# buffers stay dont_touch, since a larger cell would overlap its neighbours in the strip.
 set released 0
 foreach inst [$block getInsts] {
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    incr released
-  }
+  if {![$inst isDoNotTouch]} { continue }
+  set input_net [[$inst findITerm A] getNet]
+  if {$input_net != "NULL" && [llength [$input_net getBTerms]] > 0} { continue }
+  $inst setDoNotTouch 0
+  incr released
 }
-puts "port buffers released from dont_touch: $released"
+puts "output port buffers released from dont_touch: $released"
 
 # FLOPS BY CLOCK
 # The engines' chains reach scan_in and scan_out [23:0] through the RTL. The top's own flops
@@ -203,7 +205,7 @@ puts [exec cat $level_dir/reports/scan_chains.txt]
 # REPAIR AND LEGALIZE
 # The chains' long hops, and the wire from the south pins to the ring node, get buffers here.
 estimate_parasitics -placement
-repair_design -slew_margin 20 -max_wire_length $max_wire_length
+puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 20]"
 clear_channels
 detailed_placement
 check_placement -verbose
