@@ -153,9 +153,12 @@ proc check_constraints {{allowed {}}} {
 }
 
 # ANTENNA PROTECTION AT THE INPUT PINS
-# Each input pin, clocks included, gets an sg13g2_antennanp on its own net just inside the
-# core, so that whatever a parent routes onto the pin is discharged within the level. Nets
-# that already carry a diode are left alone, so the same pass tops up after repair.
+# Each input pin, clocks included, gets an sg13g2_antennanp on its own net, so that whatever a
+# parent routes onto the pin is discharged within the level. The diode stands beside the pin's
+# load, usually its port buffer, so that the router joins the two below the pin's layer: a
+# diode placed at the pin was joined over Metal4 on some nets and then protected nothing at
+# the Metal3 step. Nets that already carry a diode are left alone, so the same pass tops up
+# after repair.
 proc net_has_diode {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] == $::cells_antenna} { return 1 }
@@ -173,8 +176,15 @@ proc protect_input_pins {} {
     if {$net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND}} { continue }
     if {[net_has_diode $net]} { continue }
     set box [$bterm getBBox]
-    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], ([$box xMin] + [$box xMax]) / 2))}]
-    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], ([$box yMin] + [$box yMax]) / 2))}]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT" || [[$iterm getInst] isBlock]} { continue }
+      lassign [[$iterm getInst] getLocation] x y
+      break
+    }
+    set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+    set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
     set name "pin_diode_[regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]"
     while {[$block findInst $name] != "NULL"} { append name _r }
     set diode [odb::dbInst_create $block $master $name]
