@@ -1,6 +1,6 @@
 # ENGINE BACK END
 
-.PHONY: engine_scan engine_cts engine_grt engine_route engine_final engine_gds engine_views \
+.PHONY: engine_scan engine_cts engine_grt engine_route engine_antenna_eco engine_final engine_gds engine_views \
   engine_image_final engine_backend engine_signoff engine_power_sources
 
 # SCAN
@@ -46,12 +46,30 @@ $(ENGINE_DIR)/08_route.odb: $(ENGINE_DIR)/stamps/route.sha
 
 engine_route: $(ENGINE_DIR)/08_route.odb
 
+# ANTENNA ECO
+# The strict antenna deck on the routed engine, and a diode beside each gate that it marks.
+ENGINE_GDS_INPUTS := flow/engine_gds.py $(TECH_DIR)/views.tcl $(PLATFORM)/sg13g2.lyt $(PLATFORM)/sg13g2.map \
+  $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM_VIEWS)/gds/RM_IHPSG13_1P_256x48_c2_bm_bist.gds
+
+$(ENGINE_DIR)/stamps/antenna_eco.sha: $(ENGINE_DIR)/08_route.odb FORCE
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/antenna_eco.sh flow/antenna_eco.tcl flow/antenna_gates.py flow/net_layers.py \
+	  scripts/antenna_strict.sh scripts/antenna_report.py $(ENGINE_GDS_INPUTS) $(ENGINE_DIR)/08_route.odb \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(ENGINE_DIR)/08_eco.odb: $(ENGINE_DIR)/stamps/antenna_eco.sha
+	@$(RUN) antenna_eco $(ENGINE_DIR) $@ $(ENGINE_DIR)/reports/antenna_eco.txt -- \
+	  env $(STAGE_ENV) LEVEL=yvec_engine LEVEL_DIR=$(ENGINE_DIR) INPUT_ODB=$(ENGINE_DIR)/08_route.odb \
+	  OUTPUT_ODB=$(ENGINE_DIR)/08_eco.odb EXTRA_LEFS= EXTRA_MASTERS= SKIP_MASTERS= TOP_LAYER=Metal5 \
+	  FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) $(SHELL) flow/antenna_eco.sh
+
+engine_antenna_eco: $(ENGINE_DIR)/08_eco.odb
+
 # FILL, EXTRACTION AND HAND-OFF FILES
 ENGINE_FINAL := $(addprefix $(ENGINE_DIR)/,final.odb final.def final.v final.sdc \
   final_slow.spef final_typ.spef final_fast.spef)
 
-$(ENGINE_DIR)/stamps/final.sha: $(ENGINE_DIR)/08_route.odb FORCE
-	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_final.tcl $(ENGINE_DIR)/08_route.odb $(ENGINE_SDC_FILES) \
+$(ENGINE_DIR)/stamps/final.sha: $(ENGINE_DIR)/08_eco.odb FORCE
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_final.tcl $(ENGINE_DIR)/08_eco.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/final.odb: $(ENGINE_DIR)/stamps/final.sha

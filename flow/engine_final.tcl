@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 
 read_views
-read_db $level_dir/08_route.odb
+read_db $level_dir/08_eco.odb
 set block [ord::get_db_block]
 
 # FILL

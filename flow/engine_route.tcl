@@ -19,11 +19,32 @@ proc route {round} {
 set markers [route 1]
 
 # ANTENNAS
-# Diodes go in where the routed wires still break the ratio, and the touched nets are
-# routed again. After three rounds any net left over the ratio stops the stage.
+# A diode counts for a gate only from the layer that joins it. A few gates whose driver the
+# router joined over Metal5 came out about 5% over the ratio on that reading while
+# check_antennas passed them, so the first round repairs to a 20% margin.
+proc diode_count {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] == $::cells_antenna} { incr count }
+  }
+  return $count
+}
 set round 1
-set antennas [check_antennas -report_file $level_dir/reports/antenna_1.rpt]
-while {$antennas > 0 && $round < 4} {
+set diodes [diode_count]
+repair_antennas $cells_antenna -iterations 1 -ratio_margin 20
+if {[diode_count] > $diodes} {
+  puts "antenna margin round: [expr {[diode_count] - $diodes}] diodes"
+  global_connect
+  check_placement
+  incr round
+  set markers [route $round]
+}
+
+# Diodes go in where the routed wires still break the ratio, and the touched nets are
+# routed again. After three more rounds any net left over the ratio stops the stage.
+set limit [expr {$round + 3}]
+set antennas [check_antennas -report_file $level_dir/reports/antenna_$round.rpt]
+while {$antennas > 0 && $round < $limit} {
   puts "antenna round $round: $antennas nets over the ratio"
   repair_antennas $cells_antenna -iterations 5
   global_connect

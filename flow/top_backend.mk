@@ -1,4 +1,4 @@
-.PHONY: top_scan top_cts top_grt top_route top_eco top_final top_gds top_final_image top_backend top_signoff \
+.PHONY: top_scan top_cts top_grt top_route top_eco top_antenna_eco top_final top_gds top_final_image top_backend top_signoff \
   top_power_sources
 
 # SCAN
@@ -61,13 +61,31 @@ $(TOP_DIR)/08_eco.odb: $(TOP_DIR)/stamps/eco.sha
 
 top_eco: $(TOP_DIR)/08_eco.odb
 
+# STRICT ANTENNA ECO
+# The strict antenna deck on the routed top with the engines merged, and a diode beside each
+# of the top's gates that it marks.
+$(TOP_DIR)/stamps/antenna_eco.sha: $(TOP_DIR)/08_eco.odb FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/antenna_eco.sh flow/antenna_eco.tcl flow/antenna_gates.py flow/net_layers.py \
+	  scripts/antenna_strict.sh scripts/antenna_report.py flow/top_gds.py $(PLATFORM)/sg13g2.map \
+	  $(ENGINE_DIR)/yvec_engine.lef $(ENGINE_DIR)/final.gds $(TOP_DIR)/08_eco.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/08_diode.odb: $(TOP_DIR)/stamps/antenna_eco.sha
+	@$(RUN) antenna_eco $(TOP_DIR) $@ $(TOP_DIR)/reports/antenna_eco.txt -- \
+	  env $(STAGE_ENV) LEVEL=yvec_top LEVEL_DIR=$(TOP_DIR) INPUT_ODB=$(TOP_DIR)/08_eco.odb \
+	  OUTPUT_ODB=$(TOP_DIR)/08_diode.odb EXTRA_LEFS=$(ENGINE_DIR)/yvec_engine.lef EXTRA_MASTERS=yvec_engine \
+	  SKIP_MASTERS=yvec_engine TOP_LAYER=TopMetal1 MAP_FILE=$(PLATFORM)/sg13g2.map \
+	  ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef ENGINE_GDS=$(ENGINE_DIR)/final.gds \
+	  PYTHON_EXE=$(PYTHON_EXE) $(SHELL) flow/antenna_eco.sh
+
+top_antenna_eco: $(TOP_DIR)/08_diode.odb
+
 # FILL, NETLIST, CONSTRAINTS AND PARASITICS
 
 TOP_FINAL := $(addprefix $(TOP_DIR)/,final.odb final.def final.v final.sdc \
   final_slow.spef final_typ.spef final_fast.spef reports/final_timing.rpt)
 
-$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_eco.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_eco.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+$(TOP_DIR)/stamps/final.sha: $(TOP_DIR)/08_diode.odb FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_final.tcl flow/top_procs.tcl $(TOP_DIR)/08_diode.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/final.odb: $(TOP_DIR)/stamps/final.sha

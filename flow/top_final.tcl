@@ -3,7 +3,7 @@ source $::env(FLOW_DIR)/top_procs.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
-read_db $level_dir/08_eco.odb
+read_db $level_dir/08_diode.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_timing_setup
