@@ -241,8 +241,9 @@ reset-paths: $(ENGINE_DIR)/synth.v $(TOP_DIR)/synth.v $(ENGINE_DIR)/yvec_engine_
 	  sta -no_init -no_splash -exit scripts/reset_paths.tcl
 
 # Both levels from a clean checkout to GDS, their sign-off and the project's own checks.
+# SIGNOFF_FLAGS=--record writes the run's figures into runs/signoff.csv.
 signoff:
-	THREADS=$(THREADS) scripts/signoff_all.sh
+	THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/signoff_all.sh
 
 # The test command: function checks, the engine through placement, early sign-off and floorplan targets.
 ci:

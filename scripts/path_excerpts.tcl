@@ -162,5 +162,15 @@ foreach path $paths {
     [expr {$cell * 1e9}] [expr {$wire * 1e9}] $skew $port [get_full_name $start] [get_full_name $end] $label]
 }
 puts $handle [format "  worst %s slack %.6f ns" $check [expr {[dict get [lindex $paths 0] slack] * 1e9}]]
+
+# TRANSITION
+# The pin with the least transition slack against the SDC's limits, data and clock alike.
+sta::redirect_string_begin
+report_check_types -max_slew
+set text [sta::redirect_string_end]
+if {![regexp -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-?[0-9.]+) \((MET|VIOLATED)\)$} $text -> pin limit slew slack state]} {
+  error "report_check_types printed no transition line"
+}
+puts $handle "  least transition slack: $pin, $slew ns against a limit of $limit ns ($state)"
 close $handle
 puts "$corner done"

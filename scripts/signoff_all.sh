@@ -12,7 +12,7 @@ make top_backend THREADS="$threads" || exit 1
 
 # SIGN-OFF
 for level in yvec_engine yvec_top; do
-  signoff run "signoff/$level.toml" -j "$threads" --out "build/signoff/$level" || status=1
+  signoff run "signoff/$level.toml" -j "$threads" --out "build/signoff/$level" ${SIGNOFF_FLAGS:-} || status=1
 done
 
 # OWN CHECKS
