@@ -58,10 +58,11 @@ close $file
 
 # REPAIR ON ROUTED PARASITICS
 # The router follows every change, so only the nets that repair touched are routed again.
-# Setup keeps 0.25 ns because at the 200 worst endpoints extraction came out up to 0.221 ns
-# worse than the global-route estimate (r07). Hold at the SRAM data pins loses about 0.05 ns
-# from here to extraction at the fast corner, so hold keeps 0.1 ns.
-set setup_margin 0.25
+# Setup keeps 0.45 ns because at the 200 worst endpoints extraction came out up to 0.425 ns
+# worse than the global-route estimate (r10, the ctl_pending registers; 0.221 ns in r07).
+# Hold at the SRAM data pins loses about 0.05 ns from here to extraction at the fast corner,
+# so hold keeps 0.1 ns.
+set setup_margin 0.45
 set hold_margin 0.1
 global_route -start_incremental
 repair_design -slew_margin 20 -max_wire_length $max_wire_length
