@@ -86,8 +86,9 @@ minimum width of its layer, and 1.0 um deep at the die edge. The exact
 positions are in the LEF abstract.
 
 Every switching port has its own ``sg13g2_buf_4`` inside the block. Those of the
-west and east ports stand in a 65 um strip of the channel at the die edge, level
-with their pins. The ports are timed with a ``sg13g2_buf_4`` driving each input
+west and east ports stand in a strip of the channel at the die edge, level with
+their pins: 90 um wide on the west edge, where each input buffer has its pin's
+antenna diode beside it, and 65 um on the east edge. The ports are timed with a ``sg13g2_buf_4`` driving each input
 and 20 fF on each output.
 
 Supply

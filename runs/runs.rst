@@ -149,3 +149,33 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die
+   * - r09
+     - 1d24c4b (layout read, nothing built)
+     - yvec_top
+     - strict antenna deck: 244 markers, 25 gate inputs over
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,930,077 die
+   * - r10
+     - 0768747 (development build)
+     - yvec_engine
+     - sign-off: FAIL on record only
+     - +0.694
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - 783,792 die (53.8% at start)
+   * - r10
+     - c77e54f (development build)
+     - yvec_top
+     - sign-off: FAIL on record and levels only
+     - +0.689
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 3,930,077 die
