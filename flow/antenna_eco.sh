@@ -29,6 +29,14 @@ case "$verdict" in
 esac
 python3 "$FLOW_DIR/antenna_gates.py" "$work/strict/antenna.lyrdb" "$work/gates.txt"
 python3 "$FLOW_DIR/net_layers.py" "$work/route.def" "$work/net_layers.txt"
+if [ "$LEVEL" = yvec_top ]; then
+  python3 "$FLOW_DIR/engine_points.py" "$work/gates.txt" "$work/route.def" "$ENGINE_LEF" "$work/engine_points.txt"
+  ENGINE_POINTS="$work/engine_points.txt" ENGINE_PINS="$work/engine_pins.txt" \
+    openroad -no_init -no_splash -exit "$FLOW_DIR/engine_pin_lookup.tcl" > "$work/engine_pins.log" 2>&1 \
+    || { tail -20 "$work/engine_pins.log"; exit 1; }
+  tail -1 "$work/engine_pins.log"
+  export ENGINE_PINS="$work/engine_pins.txt"
+fi
 
 # DIODES AND ROUTE
 GATES="$work/gates.txt" NET_LAYERS="$work/net_layers.txt" openroad -no_init -no_splash -exit "$FLOW_DIR/antenna_eco.tcl"

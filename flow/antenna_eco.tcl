@@ -133,6 +133,37 @@ foreach gate $gates {
     puts "diode [$diode getName] at [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}] on [$net getName] ($step at $x $y)"
   }
 }
+# GATES INSIDE THE ENGINES
+# A marked gate inside an engine sits on one of its pin nets, with the engine's own diode
+# joined above the top's wire. The top puts a diode of its own on that net beside the pin.
+set engine_pins 0
+if {[info exists ::env(ENGINE_PINS)] && [file exists $::env(ENGINE_PINS)]} {
+  set handle [open $::env(ENGINE_PINS)]
+  set lines [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach line $lines {
+    if {$line eq ""} { continue }
+    lassign $line engine pin step
+    set iterm [[$block findInst $engine] findITerm $pin]
+    if {$iterm eq "NULL"} { error "no pin $pin on $engine" }
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [lsearch -exact $touched [$net getName]] >= 0} { continue }
+    lassign [$iterm getAvgXY] ok pin_x pin_y
+    set spot [free_site $pin_x $pin_y]
+    if {$spot eq ""} { error "no free site for a diode beside $engine/$pin" }
+    lassign $spot spot_x spot_y orient
+    incr count
+    incr engine_pins
+    set diode [odb::dbInst_create $block $diode_master antenna_gate_diode_$count]
+    $diode setOrient $orient
+    $diode setLocation $spot_x $spot_y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    lappend touched [$net getName]
+    puts "diode [$diode getName] at [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}] on [$net getName] ($engine/$pin, $step)"
+  }
+}
 global_connect
 check_placement -verbose
 
@@ -150,6 +181,7 @@ set violations [check_antennas -report_file $level_dir/reports/antenna_eco.rpt]
 set file [open $level_dir/reports/antenna_eco.txt w]
 puts $file "marked_gates [llength $gates]"
 puts $file "gates_inside_blocks $skipped"
+puts $file "diodes_at_engine_pins $engine_pins"
 puts $file "diodes $count"
 puts $file "nets [join $touched { }]"
 puts $file "router_drc_markers $markers"

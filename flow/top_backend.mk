@@ -63,18 +63,20 @@ top_eco: $(TOP_DIR)/08_eco.odb
 
 # STRICT ANTENNA ECO
 # The strict antenna deck on the routed top with the engines merged, and a diode beside each
-# of the top's gates that it marks.
+# of the top's gates that it marks. A marked gate inside an engine is traced to its engine
+# pin in the engine's database, and that pin gets a diode of the top's beside it.
 $(TOP_DIR)/stamps/antenna_eco.sha: $(TOP_DIR)/08_eco.odb FORCE
 	@$(STAMP) $@ $(TOP_COMMON) flow/antenna_eco.sh flow/antenna_eco.tcl flow/antenna_gates.py flow/net_layers.py \
-	  scripts/antenna_strict.sh scripts/antenna_report.py flow/top_gds.py $(PLATFORM)/sg13g2.map \
-	  $(ENGINE_DIR)/yvec_engine.lef $(ENGINE_DIR)/final.gds $(TOP_DIR)/08_eco.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
+	  flow/engine_points.py flow/engine_pin_lookup.tcl scripts/antenna_strict.sh scripts/antenna_report.py \
+	  flow/top_gds.py $(PLATFORM)/sg13g2.map $(ENGINE_DIR)/yvec_engine.lef $(ENGINE_DIR)/final.gds \
+	  $(ENGINE_DIR)/final.odb $(TOP_DIR)/08_eco.odb -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/08_diode.odb: $(TOP_DIR)/stamps/antenna_eco.sha
 	@$(RUN) antenna_eco $(TOP_DIR) $@ $(TOP_DIR)/reports/antenna_eco.txt -- \
 	  env $(STAGE_ENV) LEVEL=yvec_top LEVEL_DIR=$(TOP_DIR) INPUT_ODB=$(TOP_DIR)/08_eco.odb \
 	  OUTPUT_ODB=$(TOP_DIR)/08_diode.odb EXTRA_LEFS=$(ENGINE_DIR)/yvec_engine.lef EXTRA_MASTERS=yvec_engine \
 	  SKIP_MASTERS=yvec_engine TOP_LAYER=TopMetal1 MAP_FILE=$(PLATFORM)/sg13g2.map \
-	  ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef ENGINE_GDS=$(ENGINE_DIR)/final.gds \
+	  ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef ENGINE_GDS=$(ENGINE_DIR)/final.gds ENGINE_ODB=$(ENGINE_DIR)/final.odb \
 	  PYTHON_EXE=$(PYTHON_EXE) $(SHELL) flow/antenna_eco.sh
 
 top_antenna_eco: $(TOP_DIR)/08_diode.odb
