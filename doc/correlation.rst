@@ -5,8 +5,8 @@ The flow estimates wire parasitics at every stage before extraction, and each
 level keeps a setup margin at the clock tree and at global route for the
 change that the next stage brings. This note gives, for both levels, how the
 estimates compare with the final extraction and how the margins follow from
-the measured drift. Every figure is from run r07 (commit bca4fb9) unless
-another run is named. The project check ``make correlation LEVEL=...`` prints
+the measured drift. Every figure is from the release run r11 unless another
+run is named. The project check ``make correlation LEVEL=...`` prints
 the RC and slack figures.
 
 Wire RC
@@ -24,7 +24,7 @@ The check fits a resistance and a capacitance per micron of each layer to the
 nominal extraction of every routed net and compares them with the figures the
 flow uses. The target is 5%.
 
-.. list-table:: Capacitance per micron, flow against extraction (r07)
+.. list-table:: Capacitance per micron, flow against extraction (r11)
    :header-rows: 1
 
    * - Layer
@@ -34,41 +34,39 @@ flow uses. The target is 5%.
      - Top, extracted
    * - Metal2
      - 0.1460 fF
-     - 0.1397 fF (+4.5%)
+     - 0.1405 fF (+3.9%)
      - 0.1730 fF
-     - 0.1583 fF (+9.3%)
+     - 0.1707 fF (+1.3%)
    * - Metal3
      - 0.1552 fF
-     - 0.1582 fF (-1.9%)
+     - 0.1548 fF (+0.2%)
      - 0.2038 fF
-     - 0.2072 fF (-1.6%)
+     - 0.1980 fF (+2.9%)
    * - Metal4
      - 0.1439 fF
-     - 0.1478 fF (-2.6%)
+     - 0.1508 fF (-4.6%)
      - 0.2036 fF
-     - 0.1986 fF (+2.5%)
+     - 0.1995 fF (+2.1%)
    * - Metal5
      - 0.1204 fF
-     - 0.1138 fF (+5.8%)
+     - 0.1170 fF (+2.9%)
      - 0.2048 fF
-     - 0.2053 fF (-0.3%)
+     - 0.2137 fF (-4.2%)
    * - TopMetal1
      - no signal wire
      -
      - 0.1219 fF
-     - 0.1357 fF (-10.2%)
+     - 0.1352 fF (-9.9%)
 
-- Resistance is within 1.6% on every judged layer at both levels, and the
-  vias are within 1.5% (printed, not judged).
+- Resistance is within 2.1% on every judged layer but the top's TopMetal1,
+  where the flow's figure is 17.8% above extraction. The vias are within 1.5%
+  (printed, not judged).
 - Metal1 and TopMetal2 carry no signal wire at either level and are not
   judged. The engine routes no signal on TopMetal1.
-- Three layers miss. Engine Metal5 carries 3% of the engine's wire, and its
-  figure has moved by several percent between runs. The top's TopMetal1 grew
-  from 51,700 um (r06, the run measured) to 60,800 um (r07) and has more
-  neighbours than the pattern assumed. The top's Metal2 stays high in both
-  runs.
-- With the engine's figures, used for both levels until r05, the top read C
-  21 to 37% low on Metal3 to Metal5 and 41% high on TopMetal1 (r06).
+- Only the top's TopMetal1 misses in r11. In r07 the engine's Metal5 (+5.8%)
+  and the top's Metal2 (+9.3%) missed as well. The wiring of r11 differs from
+  r07 by the transition repair and the pin diodes, so part of the change is
+  the wiring's and not the figures'.
 
 Global-route slack
 ------------------
@@ -100,6 +98,14 @@ checkpoint. The target is 225 ps.
      - 9
      - 484 ps
      - +31 ps
+   * - yvec_engine, r11
+     - 65
+     - 550 ps
+     - -96 ps
+   * - yvec_top, r11
+     - 8
+     - 357 ps
+     - +126 ps
 
 - Engine. The estimate is pessimistic on the multiplier lanes' partial
   products, whose paths run through about 35 short nets. Global route ties each
@@ -116,11 +122,12 @@ Setup margin per stage
 ----------------------
 
 Repair at the clock tree and at global route aims at a margin above zero, set
-from the drift of the worst slack to the next stage (r06 for the values, r07
+from the drift of the worst slack to the next stage and from the largest
+optimism of global route at the 200 worst endpoints (r10 for the values, r11
 for the check). Placement does no setup repair. Its slack is only checked
 against the locked limit.
 
-.. list-table:: yvec_engine, func mode, slow corner
+.. list-table:: yvec_engine, func mode, slow corner (r11)
    :header-rows: 1
 
    * - Stage
@@ -129,22 +136,22 @@ against the locked limit.
      - Drift to the next stage
    * - placement
      - none
-     - +0.812 ns
-     - -0.116 ns
+     - +0.615 ns
+     - -0.355 ns (to +0.260 ns after the tree, before repair)
    * - clock tree, after repair
      - 0.75 ns
-     - +0.730 ns
-     - -0.696 ns
+     - +0.656 ns
+     - -0.704 ns (to -0.048 ns before repair)
    * - global route, after repair
-     - 0.2 ns
-     - +0.092 ns
-     - +0.325 ns
+     - 0.45 ns
+     - +0.379 ns
+     - +0.401 ns
    * - extraction
      -
-     - +0.417 ns
+     - +0.780 ns
      -
 
-.. list-table:: yvec_top, func mode, slow corner
+.. list-table:: yvec_top, func mode, slow corner (r11)
    :header-rows: 1
 
    * - Stage
@@ -153,33 +160,34 @@ against the locked limit.
      - Drift to the next stage
    * - placement
      - none
-     - +0.882 ns
-     - -0.598 ns
+     - +1.507 ns
+     - -0.379 ns (to +1.128 ns after the tree, before repair)
    * - clock tree, after repair
      - 0.6 ns
-     - +0.627 ns
-     - -0.680 ns
+     - +1.152 ns
+     - -0.335 ns (to +0.817 ns before repair)
    * - global route, after repair
      - 0.7 ns
-     - +0.481 ns
-     - -0.133 ns
+     - +0.794 ns
+     - +0.038 ns
    * - extraction
      -
-     - +0.348 ns
+     - +0.832 ns
      -
 
-- The global-route margins cover the largest optimism seen at the 200 worst
-  endpoints of r06: 171 ps at the engine and 673 ps at the top (with the top's
-  own figures). In r07 the largest optimism was 221 ps at the engine, over its
-  0.2 ns margin, and 484 ps at the top.
-- No endpoint fails after extraction at either level in r07, so no endpoint
-  that met its global-route margin failed. Repair did not reach the margin at
-  either level (+0.092 ns against 0.2 ns, +0.481 ns against 0.7 ns).
-- The top's global-route margin came down from 1.0 ns (r05) to 0.7 ns.
+- The largest optimism of global route at the 200 worst endpoints was 425 ps
+  at the engine in r10, on the ``ctl_pending`` registers, so the engine's
+  global-route margin went from 0.2 to 0.45 ns. In r11 it was 436 ps at the
+  engine and 357 ps at the top, inside both margins.
+- No endpoint fails after extraction at either level in r11, and the
+  correlation check's margin item confirms that no endpoint which met its
+  global-route margin failed. Repair did not reach the engine's margin
+  (+0.379 ns against 0.45 ns).
+- The clock-tree margins cover the drift to global route of r10 (0.704 and
+  0.475 ns) and of r11.
 
 Open
 ----
 
-- Engine Metal5, top Metal2 and top TopMetal1 miss the 5% RC target.
+- The top's TopMetal1 misses the 5% RC target.
 - Global-route slack misses 225 ps at both levels.
-- The engine's global-route margin is 21 ps short of the optimism seen in r07.

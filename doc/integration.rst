@@ -292,10 +292,14 @@ the pin to its synchronizer and no hold check. ``scan_en`` and ``test_mode`` are
 held at 0 in func and at 1 in shift. The cells and wires are derated by 5% early
 and late.
 
-At sign-off (run r08) the top had +0.352 ns of setup slack (func, slow corner)
-and +0.077 ns of hold slack (func, fast corner). The top's sign-off times the
+At sign-off (run r11) the top had +0.832 ns of setup slack (func, slow corner)
+and +0.081 ns of hold slack (func, fast corner). The top's sign-off times the
 engines through their Liberty views. A flat analysis with each engine's own
-netlist and parasitics gave +0.348 ns and +0.063 ns (run r08).
+netlist and parasitics gave +0.780 ns and +0.056 ns (run r11).
+
+Every data net is held to a transition of 0.75 ns and every clock net to
+0.5 ns, at each corner. The SDC files state both limits, and the chip's own
+run should hold its nets to the pins to the same figures.
 
 Scan
 ----
@@ -335,7 +339,7 @@ clock.
 No chain holds more than 600 flip-flops, so a load takes at most 600 clocks
 (24 us). The flip-flop counts are from synthesis of commit 0a773e3. The chains
 are stitched by location in the layout, and a flush test passed on all 29
-chains (run r08). No test patterns have been generated yet. ``scan_out`` is
+chains (run r11). No test patterns have been generated yet. ``scan_out`` is
 meaningful only in shift mode. Only shifting is timed. The crossings between
 domains are not timed as synchronous paths, so a capture should pulse one clock
 domain at a time. Scan is not specified to keep the tap contents, so the
@@ -396,6 +400,58 @@ edge, the channels hold no cells outside the port-buffer strips, and the first
 and last rows of the spine are removed. In the engine, rows stop 2 um from each
 SRAM and a further 8 um in front of each SRAM pin row.
 
+Antennas
+--------
+
+Each level protects its own inputs. Every input pin of ``yvec_top``, clocks
+included, has an ``sg13g2_antennanp`` on its net beside the pin's first load,
+which is its port buffer or a hold buffer. The engines do the same at their
+own pins. Whatever the chip routes onto a pin is therefore discharged inside
+the block. Every output is driven by a port buffer, whose drain diffusion the
+chip's wiring meets at the pin.
+
+The LEF abstract states the gate area and the diffusion area behind every
+signal pin, in the form of the kit's cell LEF (``ANTENNAMODEL OXIDE1``,
+``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA``, on the pin's own layer). The
+figures are written by ``flow/lef_antenna.py`` from the routed DEF, and the
+abstract's first line says so. The engine's abstract carries the same kind of
+figures, and the top's antenna check reads them. The figures of run r11 are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins of ``yvec_top``
+     - Count
+     - Gate area (um2)
+     - Diffusion area (um2)
+   * - data, reset and test inputs (``sg13g2_buf_4`` behind the pin)
+     - 360
+     - 0.3146
+     - 2.0154
+   * - ``clk_core``, ``scan_in[27]``
+     - 2
+     - 0.7254
+     - 2.0154
+   * - ``clk_ring``, ``clk_ft``
+     - 2
+     - 1.4508
+     - 2.0154
+   * - ``ft_out_data``
+     - 105
+     - none
+     - 2.8272
+   * - other outputs
+     - 251
+     - none
+     - 1.4136
+
+The chip's router must hold the kit's antenna ratios on its own wiring up to
+each pin, with these figures. An input's diode is joined inside the block below
+the pin's layer, so it counts from the pin's layer up. The abstract states no
+metal area for the block's own wiring behind a pin. That wiring is a short
+route from the pin to its buffer and diode, and the strict antenna deck covers
+it in the block's own checks.
+
 Views and corners
 -----------------
 
@@ -426,7 +482,7 @@ Notes on the views:
   parasitics, one corner per session. They leave out the port drivers and the
   derates, which the chip applies itself.
 - The top's Liberty view is built on the engines' Liberty views. Its timing is
-  therefore an estimate, checked against the flat analysis of run r08 given
+  therefore an estimate, checked against the flat analysis of run r11 given
   under `Port budgets`_.
 - The kit's fast SRAM model is characterized at 1.32 V and -55 C, while the
   standard cells of the fast corner are at -40 C.
@@ -446,9 +502,9 @@ Notes on the views:
 Status
 ------
 
-Release 1.0 is signed off on the outline of this note. A clean checkout
-built with ``make signoff`` (run r08) gave ``SIGNOFF PASS`` for the engine
-and the top, and ``signoff run --release`` passed at both levels. The
-project's correlation check still fails at both levels, and the strict
-antenna deck finds gates over the ratio at the top, as listed under Open
-items in "Yeoville-VEC".
+Release 1.1 is signed off on the outline of this note. A clean checkout built
+with ``make signoff`` (run r11) gave ``SIGNOFF PASS`` for the engine and the
+top, and ``signoff run --release`` passed at both levels. The project's
+correlation check still fails at both levels. The strict antenna deck passes on
+the engine and finds 5 gates over the ratio inside the east engines at the
+top, as listed under Open items in "Yeoville-VEC".

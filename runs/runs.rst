@@ -179,3 +179,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die
+   * - r11
+     - ab0ee87 (release run, clean checkout; figures recorded as fd074a6)
+     - yvec_engine
+     - sign-off: PASS, and PASS with --release
+     - +0.780
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 783,792 die (53.8% at start)
+   * - r11
+     - ab0ee87 (release run, clean checkout; figures recorded as fd074a6)
+     - yvec_top
+     - sign-off: PASS, and PASS with --release; strict antenna deck 5 gates over
+     - +0.832
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 3,930,077 die
