@@ -68,6 +68,40 @@ flow uses. The target is 5%.
   r07 by the transition repair and the pin diodes, so part of the change is
   the wiring's and not the figures'.
 
+The top's TopMetal1 capacitance missed because its pattern misstated the
+wiring, in two ways. We measured the r11 top: 129 nets and 30,387 um of
+TopMetal1, all of it in the spine at the default 1.64 um width.
+
+- The pattern put supply straps on tracks counted from zero, while the
+  TopMetal1 tracks start 1.64 um in. No strap landed on a track, so the 4 um
+  VDD and VSS straps of the spine, which are the nearest neighbour for 16% of
+  the length, were never counted. The share of length with a neighbour two
+  tracks away is 0.511 in the pattern measured again, against 0.314 before.
+- The pattern counted only the adjacent layers as cover. Metal5 is sparse
+  under TopMetal1, so the pattern's wire stood over substrate for 98% of its
+  length. Crossing wires on the lower layers add capacitance (extractions of
+  5% cover by the kit's rules: Metal4 +3.9%, Metal3 +3.4%, Metal1 +0.9%), and
+  parallel wires add none. The nearest crossing conductor below TopMetal1 is
+  Metal3 for 11.8% of the length and the Metal1 rails for 10.7%.
+
+The wiring measurement now places supply shapes on each layer's own tracks and
+records, for every layer above and below, the share of length over which it is
+the nearest layer with a crossing conductor. The tech stage builds crossing
+wires on each of those layers. With the top's pattern measured again on the
+r11 top, and nothing fitted, the TopMetal1 figure is 0.1381 fF/um against
+0.1352 fF/um extracted (+2.1%), and the other layers of the top come to
+Metal2 +4.2%, Metal3 +0.9%, Metal4 +0.2% and Metal5 0.0% against the r11
+extraction. The engine's pattern is the r06 one and gives the same figures
+as before.
+
+The TopMetal1 resistance stays 17.8% above extraction, and this is not the
+pattern's doing. The kit gives 0.0109756 ohm/um at 1.64 um in every context,
+and small extractions give exactly that. The check's fit returns
+0.00932 ohm/um with an uncertainty of about 9%, because TopMetal1 carries only
+1% to 2% of these nets' resistance beside about eight vias of 20 ohm each, and
+the TopVia1 count follows the TopMetal1 length. With the kit's figure in
+place of the fit, the mean residual is -0.38 ohm on 320.7 ohm per net.
+
 Global-route slack
 ------------------
 
@@ -189,5 +223,7 @@ against the locked limit.
 Open
 ----
 
-- The top's TopMetal1 misses the 5% RC target.
+- The top's TopMetal1 resistance misses the 5% RC target, as a fit of a layer
+  that carries little of its nets' resistance. Its capacitance is within 5%
+  with the pattern measured on r11.
 - Global-route slack misses 225 ps at both levels.

@@ -97,7 +97,7 @@ close $tracks
 # tracks away or none within three, and how much of it conductors on the layers below and above
 # cover. Each layer is extracted with neighbours at each of those distances, and its capacitance
 # is the mean over them, weighted by those shares. The crossing wires of a pattern cover the
-# victim by the measured share.
+# victim by the measured share of each layer below and above.
 source [file join [file dirname [info script]] rc_wiring.tcl]
 set rc_length 100.0
 set rc_neighbours 3
@@ -175,16 +175,33 @@ foreach level {yvec_engine yvec_top} {
       }
       if {!$measured} { continue }
 
+      # Crossing wires below and above, nearest layer first. A wire that would land on one of a
+      # nearer layer on the same side moves along to the next free place, so each layer keeps its
+      # own share of the victim.
       set reach [expr {($rc_neighbours + 1) * 3 * $pitch}]
-      foreach other $crossing {
-        set share [dict get $rc_wiring $level $name cover [$other getName]]
-        if {$share <= 0.0} { continue }
-        set other_step [expr {[$other getWidth] / double($dbu) / $share}]
-        set position [expr {$from - 5 + $other_step / 2}]
-        while {$position <= $to + 5} {
-          add_wire "${level}_${name}_${distance}_[$other getName]_[llength [$block getNets]]" $other \
-            [expr {$across - $reach}] [expr {$across + $reach}] [on_track $other $position]
-          set position [expr {$position + $other_step}]
+      set covers [dict get $rc_wiring $level $name cover]
+      foreach side [list [lreverse [lrange $routing 0 [expr {$index - 1}]]] [lrange $routing [expr {$index + 1}] end]] {
+        set taken {}
+        foreach other $side {
+          if {![dict exists $covers [$other getName]]} { continue }
+          set share [dict get $covers [$other getName]]
+          if {$share <= 0.0} { continue }
+          set other_width [expr {[$other getWidth] / double($dbu)}]
+          set other_step [expr {$other_width / $share}]
+          set position [expr {$from - 5 + $other_step / 2}]
+          while {$position <= $to + 5} {
+            set place [on_track $other $position]
+            foreach span $taken {
+              lassign $span low high
+              if {$place + $other_width / 2 > $low && $place - $other_width / 2 < $high} {
+                set place [on_track $other [expr {$high + $other_width}]]
+              }
+            }
+            add_wire "${level}_${name}_${distance}_[$other getName]_[llength [$block getNets]]" $other \
+              [expr {$across - $reach}] [expr {$across + $reach}] $place
+            lappend taken [list [expr {$place - $other_width / 2}] [expr {$place + $other_width / 2}]]
+            set position [expr {$position + $other_step}]
+          }
         }
       }
     }

@@ -55,6 +55,7 @@ def subtract(intervals, cuts):
 # READ
 dbu = None
 pitch = {}
+offset = {}
 width = {}
 signal = defaultdict(list)
 supply = defaultdict(list)
@@ -67,6 +68,7 @@ with open(dump) as lines:
             width[fields[1]] = int(fields[2])
         elif fields[0] in ("xpitch", "ypitch"):
             pitch[(fields[1], fields[0][0])] = int(fields[2])
+            offset[(fields[1], fields[0][0])] = int(fields[3])
         elif fields[0] == "power":
             supply[fields[1]].append(tuple(map(int, fields[2:6])))
         elif fields[0] == "wire":
@@ -81,7 +83,8 @@ if dbu is None or not signal:
 
 # PREFERRED DIRECTION AND TRACKS
 # Most of a layer's wire runs in its routing direction. Pieces across it are jogs, counted but
-# not measured. Supply shapes take every track they cover.
+# not measured. Supply shapes take every track they cover. TopMetal1 and TopMetal2 have tracks off
+# the origin, so supply tracks are counted from the grid's own first track.
 direction = {}
 for layer, items in signal.items():
     along_x = sum(x2 - x1 for x1, y1, x2, y2, _ in items)
@@ -106,37 +109,43 @@ for layer in set(signal) | set(supply):
             by_track[x1].append([y1, y2])
     for x1, y1, x2, y2 in supply.get(layer, []):
         low, high, a, b = (y1, y2, x1, x2) if direction[layer] == "h" else (x1, x2, y1, y2)
-        origin = pitch.get((layer, "y" if direction[layer] == "h" else "x"))
-        first = -(-low // step) * step
+        origin = offset[(layer, "y" if direction[layer] == "h" else "x")]
+        first = origin + -(-(low - origin) // step) * step
         for position in range(first, high + 1, step):
             by_track[position].append([a, b])
     tracks[layer] = {position: merge(spans) for position, spans in by_track.items()}
 
-# Conductors on every layer, binned, for the cover of crossing layers.
+# Conductors on every layer, binned, for the cover of crossing layers. Extraction sees only conductors
+# that cross a wire, on any layer above or below, and none that run along it, so each shape keeps
+# its own direction.
 shapes = defaultdict(lambda: defaultdict(list))
 # Signal wires are centre lines and take half their layer's width on every side.
-conductors = [(layer, (x1 - width[layer] // 2, y1 - width[layer] // 2, x2 + width[layer] // 2, y2 + width[layer] // 2))
+conductors = [(layer, (x1 - width[layer] // 2, y1 - width[layer] // 2, x2 + width[layer] // 2, y2 + width[layer] // 2),
+               "h" if y1 == y2 and x1 != x2 else "v")
               for layer, items in signal.items() for x1, y1, x2, y2, _ in items]
-conductors += [(layer, item) for layer, items in supply.items() for item in items]
-for layer, (x1, y1, x2, y2) in conductors:
+conductors += [(layer, item, "h" if item[2] - item[0] >= item[3] - item[1] else "v")
+               for layer, items in supply.items() for item in items]
+for layer, (x1, y1, x2, y2), run in conductors:
         for bx in range(x1 // BIN, x2 // BIN + 1):
             for by in range(y1 // BIN, y2 // BIN + 1):
-                shapes[layer][(bx, by)].append((x1, y1, x2, y2))
+                shapes[layer][(bx, by)].append((x1, y1, x2, y2, run))
 
 
 def cover(layer, kind, across, low, high):
-    """Length of the victim that conductors of another layer lie over or under."""
+    """Stretches of the victim that conductors of another layer cross over or under."""
     if kind == "h":
         keys = {(bx, across // BIN) for bx in range(low // BIN, high // BIN + 1)}
-        hits = [(x1, x2) for key in keys for x1, y1, x2, y2 in shapes[layer].get(key, []) if y1 <= across <= y2]
+        hits = [(x1, x2) for key in keys for x1, y1, x2, y2, run in shapes[layer].get(key, [])
+                if run != kind and y1 <= across <= y2]
     else:
         keys = {(across // BIN, by) for by in range(low // BIN, high // BIN + 1)}
-        hits = [(y1, y2) for key in keys for x1, y1, x2, y2 in shapes[layer].get(key, []) if x1 <= across <= x2]
+        hits = [(y1, y2) for key in keys for x1, y1, x2, y2, run in shapes[layer].get(key, [])
+                if run != kind and x1 <= across <= x2]
     hits = [[max(a, low), min(b, high)] for a, b in set(hits) if min(b, high) > max(a, low)]
     if not hits:
-        return 0
+        return []
     starts, ends = merge(hits)
-    return sum(b - a for a, b in zip(starts, ends))
+    return list(zip(starts, ends))
 
 
 # MEASURE
@@ -165,7 +174,8 @@ for layer in ORDER:
     sampled = 0.0
     crossing = defaultdict(float)
     index = ORDER.index(layer)
-    others = [ORDER[i] for i in (index - 1, index + 1) if 0 <= i < len(ORDER)]
+    below = ORDER[index - 1::-1] if index > 0 else []
+    above = ORDER[index + 1:]
     for across, low, high in sample:
         sampled += high - low
         for side in (-1, 1):
@@ -177,9 +187,17 @@ for layer in ORDER:
                 near[distance] += sum(b - a for a, b in hits) / 2
                 left = subtract(left, hits)
             near[0] += sum(b - a for a, b in left) / 2
-        for other in others:
-            crossing[other] += cover(other, kind, across, low, high)
+        # Each stretch counts for the nearest layer that crosses it, below and above.
+        for side in (below, above):
+            left = [(low, high)]
+            for other in side:
+                hits = []
+                for a, b in left:
+                    hits.extend(cover(other, kind, across, a, b))
+                crossing[other] += sum(b - a for a, b in hits)
+                left = subtract(left, hits)
     shares = " ".join(f"{distance} {near[distance] / sampled:.3f}" for distance in range(1, REACH + 1))
-    covers = " ".join(f"{other} {crossing[other] / sampled:.3f}" for other in others)
+    covers = " ".join(f"{other} {crossing[other] / sampled:.3f}" for other in below[::-1] + above
+                      if crossing[other] / sampled >= 0.0005)
     print(f"dict set rc_wiring {level} {layer} {{length_um {total / dbu:.0f} jog_um {jog / dbu:.0f} "
           f"neighbour {{{shares} none {near[0] / sampled:.3f}}} cover {{{covers}}}}}")
