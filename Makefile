@@ -46,8 +46,8 @@ TECH_FILES := $(addprefix $(TECH_DIR)/,views.tcl layers.tcl tracks.tcl rc_yvec_e
 # Each level's stages read the wire RC of that level only, so a change to the other level's
 # figures leaves them as they are.
 TECH_SHARED := $(filter-out $(TECH_DIR)/rc_%,$(TECH_FILES))
-ENGINE_COMMON := flow/common.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_engine.tcl
-TOP_COMMON := flow/common.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_top.tcl
+ENGINE_COMMON := flow/common.tcl flow/spares.tcl flow/spare_plan.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_engine.tcl
+TOP_COMMON := flow/common.tcl flow/spares.tcl flow/spare_plan.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_top.tcl
 STAGE_ENV = THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow
 
 .PHONY: all tech rc-wiring engine top ci-flow FORCE \

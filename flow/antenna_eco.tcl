@@ -135,8 +135,10 @@ foreach gate $gates {
 }
 # GATES INSIDE THE ENGINES
 # A marked gate inside an engine sits on one of its pin nets, with the engine's own diode
-# joined above the top's wire. The top puts a diode of its own on that net beside the pin.
+# joined above the top's wire. The top's wire can reach any engine pin of that net first, so
+# every engine input on the net gets a diode of the top's beside it, not only the marked one.
 set engine_pins 0
+set protected_pins {}
 if {[info exists ::env(ENGINE_PINS)] && [file exists $::env(ENGINE_PINS)]} {
   set handle [open $::env(ENGINE_PINS)]
   set lines [split [string trim [read $handle]] "\n"]
@@ -144,24 +146,29 @@ if {[info exists ::env(ENGINE_PINS)] && [file exists $::env(ENGINE_PINS)]} {
   foreach line $lines {
     if {$line eq ""} { continue }
     lassign $line engine pin step
-    set iterm [[$block findInst $engine] findITerm $pin]
-    if {$iterm eq "NULL"} { error "no pin $pin on $engine" }
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [lsearch -exact $touched [$net getName]] >= 0} { continue }
-    lassign [$iterm getAvgXY] ok pin_x pin_y
-    set spot [free_site $pin_x $pin_y]
-    if {$spot eq ""} { error "no free site for a diode beside $engine/$pin" }
-    lassign $spot spot_x spot_y orient
-    incr count
-    incr engine_pins
-    set diode [odb::dbInst_create $block $diode_master antenna_gate_diode_$count]
-    $diode setOrient $orient
-    $diode setLocation $spot_x $spot_y
-    $diode setPlacementStatus PLACED
-    [$diode findITerm A] connect $net
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-    lappend touched [$net getName]
-    puts "diode [$diode getName] at [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}] on [$net getName] ($engine/$pin, $step)"
+    set marked [[$block findInst $engine] findITerm $pin]
+    if {$marked eq "NULL"} { error "no pin $pin on $engine" }
+    set net [$marked getNet]
+    if {$net eq "NULL"} { continue }
+    foreach iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock] || [$iterm getIoType] ne "INPUT"} { continue }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      if {[lsearch -exact $protected_pins $name] >= 0} { continue }
+      lassign [$iterm getAvgXY] ok pin_x pin_y
+      set spot [free_site $pin_x $pin_y]
+      if {$spot eq ""} { error "no free site for a diode beside $name" }
+      lassign $spot spot_x spot_y orient
+      incr count
+      incr engine_pins
+      set diode [odb::dbInst_create $block $diode_master antenna_gate_diode_$count]
+      $diode setOrient $orient
+      $diode setLocation $spot_x $spot_y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm A] connect $net
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      lappend protected_pins $name
+      puts "diode [$diode getName] at [expr {$spot_x / double($dbu)}] [expr {$spot_y / double($dbu)}] on [$net getName] ($name, marked $engine/$pin $step)"
+    }
   }
 }
 global_connect

@@ -155,10 +155,10 @@ proc check_constraints {{allowed {}}} {
 # ANTENNA PROTECTION AT THE INPUT PINS
 # Each input pin, clocks included, gets an sg13g2_antennanp on its own net, so that whatever a
 # parent routes onto the pin is discharged within the level. The diode stands beside the pin's
-# load, usually its port buffer, so that the router joins the two below the pin's layer: a
-# diode placed at the pin was joined over Metal4 on some nets and then protected nothing at
-# the Metal3 step. Nets that already carry a diode are left alone, so the same pass tops up
-# after repair.
+# load, usually its port buffer. Nets that already carry a diode are left alone, so the same
+# pass tops up after repair. Placement alone does not keep the diode below the pin's layer:
+# legalization moves it tens of microns in the crowded pin strip, and the global router then
+# takes the branch over Metal4 or Metal5, so fold_pin_net_guides follows global routing.
 proc net_has_diode {net} {
   foreach iterm [$net getITerms] {
     if {[[[$iterm getInst] getMaster] getName] == $::cells_antenna} { return 1 }
@@ -191,6 +191,58 @@ proc protect_input_pins {} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     [$diode findITerm A] connect $net
+    incr count
+  }
+  return $count
+}
+
+# PIN NET GUIDES
+# Every guide of an input pin's net above the pin's lowest layer moves down to that layer or the
+# one below, keeping its direction, so that the detailed router joins the diode to the pin
+# below the step at which a parent's wire lands on the pin. Guides do not bind the detailed
+# router, which still leaves them to pass an obstacle, so the routed result must be checked.
+# A pin on the bottom signal layer has no layer below it to turn on, so its net is held to
+# the layer above instead.
+proc fold_level {level limit} {
+  if {$level <= $limit} { return $level }
+  return [expr {$limit - ($level - $limit) % 2}]
+}
+
+proc fold_pin_net_guides {bottom_layer} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set bottom [[$tech findLayer $bottom_layer] getRoutingLevel]
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net == "NULL" || [$bterm getIoType] != "INPUT" || [$net getSigType] in {POWER GROUND}} { continue }
+    set limit 0
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set level [[$box getTechLayer] getRoutingLevel]
+        if {$limit == 0 || $level < $limit} { set limit $level }
+      }
+    }
+    set limit [expr {max($limit, $bottom + 1)}]
+    set guides {}
+    set moved 0
+    foreach guide [$net getGuides] {
+      set level [[$guide getLayer] getRoutingLevel]
+      set via_layer [$guide getViaLayer]
+      set via_level [expr {$via_layer == "NULL" ? 0 : [$via_layer getRoutingLevel]}]
+      if {$level > $limit || $via_level > $limit} { incr moved }
+      lappend guides [list [fold_level $level $limit] [fold_level $via_level $limit] [$guide getBox] \
+        [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
+    }
+    if {$moved == 0} { continue }
+    $net clearGuides
+    foreach entry $guides {
+      lassign $entry level via_level box congested term jumper
+      set via_layer [expr {$via_level == 0 ? "NULL" : [$tech findRoutingLayer $via_level]}]
+      set guide [odb::dbGuide_create $net [$tech findRoutingLayer $level] $via_layer $box $congested]
+      $guide setIsConnectedToTerm $term
+      $guide setIsJumper $jumper
+    }
     incr count
   }
   return $count

@@ -52,6 +52,7 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[lsearch -exact $cells_clock_buffers [$master getName]] < 0} { continue }
   set net [[$inst findITerm X] getNet]
+  if {$net == "NULL"} { continue }
   set loads [net_loads $net]
   if {[llength $loads] <= 8} { continue }
   set input_net [[$inst findITerm A] getNet]
@@ -192,4 +193,5 @@ puts [exec head -12 $report]
 report_design_area
 report_cell_usage
 
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 finish_stage cts $level_dir/06_cts.odb

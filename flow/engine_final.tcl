@@ -68,4 +68,5 @@ puts [exec head -10 $report]
 report_design_area
 report_cell_usage
 
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 puts "FLOW-DONE final"

@@ -103,4 +103,8 @@ foreach name {slow fast} {
   }
 }
 
+# PIN NET GUIDES
+puts "input pin nets folded to the pin layer: [fold_pin_net_guides Metal2]"
+
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 finish_stage grt $level_dir/07_grt.odb [list $cells_antenna]

@@ -18,6 +18,11 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# Spare flops add loads to the reset net, so the groups go in before its repair.
+source $::env(FLOW_DIR)/spares.tcl
+insert_spares clk_core {} {u_issue. clk_core u_finish. clk_core}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin 20 -max_wire_length $max_wire_length
@@ -56,5 +61,7 @@ foreach net {VDD VSS} {
   tee -file $ir_report -append "analyze_power_grid -net $net -corner slow -source_type STRAPS"
 }
 
+check_spare_reach
+check_spares
 write_def $level_dir/04_place.def
 finish_stage place $level_dir/04_place.odb

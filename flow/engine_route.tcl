@@ -34,6 +34,7 @@ set diodes [diode_count]
 repair_antennas $cells_antenna -iterations 1 -ratio_margin 20
 if {[diode_count] > $diodes} {
   puts "antenna margin round: [expr {[diode_count] - $diodes}] diodes"
+  puts "input pin nets folded again: [fold_pin_net_guides Metal2]"
   global_connect
   check_placement
   incr round
@@ -47,6 +48,7 @@ set antennas [check_antennas -report_file $level_dir/reports/antenna_$round.rpt]
 while {$antennas > 0 && $round < $limit} {
   puts "antenna round $round: $antennas nets over the ratio"
   repair_antennas $cells_antenna -iterations 5
+  puts "input pin nets folded again: [fold_pin_net_guides Metal2]"
   global_connect
   check_placement
   incr round
@@ -85,4 +87,5 @@ puts [exec cat $level_dir/reports/route.txt]
 if {$markers > 0} { error "$markers router DRC markers left" }
 if {$antennas > 0} { error "$antennas nets still break the antenna rule" }
 
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 finish_stage route $level_dir/08_route.odb [list $cells_antenna]

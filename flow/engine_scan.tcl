@@ -1,4 +1,5 @@
 source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 read_views
 read_corners
@@ -9,16 +10,25 @@ set block [ord::get_db_block]
 
 # CHAIN MEMBERS
 # Placement repair may have sized a scan flop up, so every flop with a scan data pin counts.
+# Spare flops keep their scan inputs tied and stay out of the chains.
 set chain_count 6
 set chain_limit 600
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] != "NULL"} { lappend flops $inst }
+  if {[$inst findITerm SCD] == "NULL"} { continue }
+  if {[spare_is_spare $inst]} {
+    incr spare_flops
+    continue
+  }
+  lappend flops $inst
 }
+puts "spare flops left out of the chains: $spare_flops"
 proc flop_names {cells} {
   set names {}
   foreach cell $cells {
-    if {[get_property $cell ref_name] != $::sram_master} { lappend names [get_full_name $cell] }
+    set name [get_full_name $cell]
+    if {[get_property $cell ref_name] != $::sram_master && ![string match ${::spare_prefix}* $name]} { lappend names $name }
   }
   return $names
 }
@@ -161,4 +171,5 @@ close $report
 puts [exec cat $level_dir/reports/scan_timing.rpt]
 report_design_area
 
+check_spares
 finish_stage scan $level_dir/05_scan.odb

@@ -119,14 +119,97 @@ puts "clock buffers copied to keep a fanout of 8: $copies"
 # registers each 450 to 730 um away, and those pins read 202 ps of clock slew at the typical
 # corner, over the 150 ps that sign-off allows. Register and clock-gate clock pins more than
 # 150 um from their driver move to chains of sg13g2_buf_8 repeaters, at most 250 um apart, on
-# the line from the driver to each load group's centre; the last repeater stands at that
-# centre. The tree's branch nets between buffers keep their wires. The timing repair below
-# sees the added delay. With one chain for all far loads of a net, the second routed top still
-# read 163 ps at one register, whose net joined loads 1,150 um apart.
+# the line to each load group's centre; the last repeater stands at that centre. The tree's
+# branch nets between buffers keep their wires. With one chain for all far loads of a net, the
+# second routed top still read 163 ps at one register, whose net joined loads 1,150 um apart.
+# Chains hung below the branch driver clocked their registers two to four buffers late, and
+# release 1.1 lost 0.63 ns of setup slack to it on the path from last_grant[1] of the output
+# merge to the spare words.
 proc pin_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
+
+# The far loads' chain replaces tree levels instead of adding to them. It starts on the
+# branch net from which the chain's repeaters bring the loads to the same number of cells
+# as the other registers of their branch, so they keep the builder's balance. The branch net
+# must keep a fanout of 8, and a chain never passes a clock gate. Where no branch net
+# qualifies, the chain starts on the highest one found and the loads come late.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+
+proc parent_net {net} {
+  set driver [net_driver $net]
+  if {$driver == "NULL" || [[[$driver getInst] getMaster] getName] ni $::cells_clock_buffers} { return NULL }
+  return [[[$driver getInst] findITerm A] getNet]
+}
+
+proc cells_above {net} {
+  set cells 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver == "NULL"} { break }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[[$inst getMaster] getName] in $::cells_clock_gates ? "CLK" : "A"}]]
+    if {$input == "NULL" || [$input getNet] == "NULL"} { break }
+    incr cells
+    set net [$input getNet]
+  }
+  return $cells
+}
+
+# The most common number of cells above the registers below a net, leaving out the far loads.
+# A net without other registers below it takes the count from its parent.
+proc sink_depth {net skip} {
+  set counts {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [input_loads $current] {
+      if {$iterm in $skip} { continue }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master in $::cells_clock_buffers || $master in $::cells_clock_gates} {
+        set output [[$iterm getInst] findITerm [expr {$master in $::cells_clock_gates ? "GCLK" : "X"}]]
+        if {[$output getNet] != "NULL"} { lappend pending [$output getNet] }
+      } elseif {[[$iterm getMTerm] getName] == "CLK"} {
+        dict incr counts [cells_above $current]
+      }
+    }
+  }
+  if {[dict size $counts] == 0} {
+    set parent [parent_net $net]
+    if {$parent == "NULL"} { return [cells_above $net] }
+    return [sink_depth $parent $skip]
+  }
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
+}
+
+# A clock gate's registers stand below it, and the gate's clock pin is balanced for them.
+proc cells_below {iterm above} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ni $::cells_clock_gates} { return 0 }
+  return [expr {[sink_depth [[$inst findITerm GCLK] getNet] {}] - $above}]
+}
+
+proc chain_start {net depth x y} {
+  set found {}
+  for {set branch $net} {$branch != "NULL"} {set branch [parent_net $branch]} {
+    lassign [pin_centre [net_driver $branch]] driver_x driver_y
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set count [expr {$depth - [cells_above $branch]}]
+    set needed [expr {max(1, int(ceil($length / $::repeater_step)))}]
+    if {$branch != $net && [llength [input_loads $branch]] >= 8} { continue }
+    set found [list $branch [expr {max($count, $needed)}] $length]
+    if {$count >= $needed} { break }
+  }
+  if {$found == {}} { error "no branch above [$net getName] can take a repeater chain" }
+  return $found
+}
+
 set far_reach [expr {150 * $tech_dbu}]
 set repeater_step [expr {250.0 * $tech_dbu}]
 set repeaters 0
@@ -143,19 +226,21 @@ foreach net [$block getNets] {
   foreach iterm [input_loads $net] {
     if {[[$iterm getMTerm] getName] != "CLK"} { continue }
     lassign [pin_centre $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} { lappend far [list $iterm $x $y] }
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
+      lappend far [list $iterm $x $y [cells_below $iterm [cells_above $net]]]
+    }
   }
   if {[llength $far] == 0} { continue }
   # Far loads on opposite sides of the driver would pull one chain to a centre that serves
   # neither, so they form groups, each within 150 um of its first member, and each group gets
-  # a chain of its own.
+  # a chain of its own. Clock gates and registers go in separate groups.
   set groups {}
   foreach load $far {
-    lassign $load iterm x y
+    lassign $load iterm x y below
     set placed 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y
-      if {abs($x - $seed_x) + abs($y - $seed_y) <= $far_reach} {
+      lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y seed_below
+      if {$below == $seed_below && abs($x - $seed_x) + abs($y - $seed_y) <= $far_reach} {
         lset groups $index [concat [lindex $groups $index] [list $load]]
         set placed 1
         break
@@ -166,9 +251,10 @@ foreach net [$block getNets] {
   foreach group $groups {
     set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    set length [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-    set count [expr {max(1, int(ceil($length / $repeater_step)))}]
-    set feed $net
+    set depth [expr {[sink_depth $net [lmap load $far {lindex $load 0}]] - [lindex $group 0 3]}]
+    lassign [chain_start $net $depth $centre_x $centre_y] branch count length
+    lassign [pin_centre [net_driver $branch]] start_x start_y
+    set feed $branch
     for {set step 1} {$step <= $count} {incr step} {
       incr repeaters
       set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_repeater_$repeaters]
@@ -176,8 +262,8 @@ foreach net [$block getNets] {
       $repeater_net setSigType CLOCK
       [$repeater findITerm A] connect $feed
       [$repeater findITerm X] connect $repeater_net
-      set x [expr {round($driver_x + ($centre_x - $driver_x) * double($step) / $count)}]
-      set y [expr {round($driver_y + ($centre_y - $driver_y) * double($step) / $count)}]
+      set x [expr {round($start_x + ($centre_x - $start_x) * double($step) / $count)}]
+      set y [expr {round($start_y + ($centre_y - $start_y) * double($step) / $count)}]
       $repeater setLocation $x $y
       $repeater setPlacementStatus PLACED
       set feed $repeater_net
@@ -187,7 +273,9 @@ foreach net [$block getNets] {
       $iterm disconnect
       $iterm connect $feed
     }
-    lappend long_nets "[$net getName] ([llength $group] loads, [format %.0f [expr {$length / $tech_dbu}]] um, $count repeaters)"
+    lappend long_nets [format "%s (%d loads, %.0f um, %d repeaters from %s, registers %d cells deep, neighbours %d)" \
+      [$net getName] [llength $group] [expr {$length / $tech_dbu}] $count [$branch getName] \
+      [expr {[cells_above $feed] + [lindex $group 0 3]}] [expr {$depth + [lindex $group 0 3]}]]
   }
 }
 puts "load groups given repeaters: [llength $long_nets]"
@@ -287,4 +375,5 @@ report_cts -out_file $level_dir/reports/cts_tree.rpt
 report_design_area
 puts [join $summary "\n"]
 
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 finish_stage cts $level_dir/06_cts.odb yvec_engine

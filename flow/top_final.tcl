@@ -61,4 +61,5 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
 puts [exec head -6 $report]
 
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 puts "FLOW-DONE final"

@@ -160,4 +160,8 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 report_design_area
 puts [join $summary "\n"]
 
+# PIN NET GUIDES
+puts "input pin nets folded to the pin layer: [fold_pin_net_guides Metal2]"
+
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 finish_stage grt $level_dir/07_grt.odb yvec_engine

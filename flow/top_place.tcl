@@ -113,6 +113,14 @@ global_connect
 # GLOBAL PLACEMENT
 global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
 
+# SPARE CELLS
+# The port buffer strips get no groups. The ring node's group is clocked by clk_ring, like the
+# registers around it.
+source $::env(FLOW_DIR)/spares.tcl
+set strip_boxes [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + [dict get $strips west]}] [$die yMax]] \
+  [list [expr {[$die xMax] - [dict get $strips east]}] [$die yMin] [$die xMax] [$die yMax]]]
+insert_spares clk_core $strip_boxes {u_ring_node. clk_ring u_output_merge. clk_core}
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 20]"
@@ -152,5 +160,7 @@ foreach net {VDD VSS} {
   check_power_grid -net $net
 }
 
+check_spare_reach
+check_spares
 write_def $level_dir/04_place.def
 finish_stage place $level_dir/04_place.odb yvec_engine

@@ -28,6 +28,7 @@ set antenna_rounds 0
 while {[check_antennas -report_file $level_dir/reports/route_antennas.rpt] > 0 && $antenna_rounds < 5} {
   incr antenna_rounds
   repair_antennas $cells_antenna -iterations 1 -ratio_margin 10
+  puts "input pin nets folded again: [fold_pin_net_guides Metal2]"
   global_connect
   detailed_route -output_drc $level_dir/reports/route_drc.rpt -drc_report_iter_step 4 \
     -save_guide_updates -verbose 1
@@ -60,4 +61,5 @@ if {$antenna_nets > 0} {
   puts "WARNING: $antenna_nets nets left over the antenna ratio: [join $left {, }]"
 }
 
+source $::env(FLOW_DIR)/spares.tcl; check_spares
 finish_stage route $level_dir/08_route.odb yvec_engine

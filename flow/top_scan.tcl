@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top_procs.tcl
+source $::env(FLOW_DIR)/spares.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
@@ -12,9 +13,10 @@ set block [ord::get_db_block]
 # The channel port buffers stay FIRM in their strip, but repair must be free to buffer the
 # wire that feeds an output buffer: a dont_touch load stops repair_design (RSZ-3006). Input
 # buffers stay dont_touch, since a larger cell would overlap its neighbours in the strip.
+# Spare cells keep theirs.
 set released 0
 foreach inst [$block getInsts] {
-  if {![$inst isDoNotTouch]} { continue }
+  if {![$inst isDoNotTouch] || [spare_is_spare $inst]} { continue }
   set input_net [[$inst findITerm A] getNet]
   if {$input_net != "NULL" && [llength [$input_net getBTerms]] > 0} { continue }
   $inst setDoNotTouch 0
@@ -24,15 +26,21 @@ puts "output port buffers released from dont_touch: $released"
 
 # FLOPS BY CLOCK
 # The engines' chains reach scan_in and scan_out [23:0] through the RTL. The top's own flops
-# form chains of one clock each on bits 24 to 28.
+# form chains of one clock each on bits 24 to 28. Spare flops keep their scan inputs tied and
+# stay out of the chains.
 set chain_ports {clk_core {24 25 26} clk_ring {27} clk_ft {28}}
 set chain_limit 600
 
 set clock_of [dict create]
+set spare_flops 0
 dict for {clock bits} $chain_ports {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
     if {[[$inst getMaster] isBlock]} { continue }
+    if {[spare_is_spare $inst]} {
+      incr spare_flops
+      continue
+    }
     if {[dict exists $clock_of $inst]} {
       error "[$inst getName] is clocked by both [dict get $clock_of $inst] and $clock"
     }
@@ -41,7 +49,7 @@ dict for {clock bits} $chain_ports {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SCD] == "NULL"} { continue }
+  if {[$inst findITerm SCD] == "NULL" || [spare_is_spare $inst]} { continue }
   incr scan_flops
   if {![dict exists $clock_of $inst]} { error "scan flop [$inst getName] has no clock of its own" }
 }
@@ -49,6 +57,7 @@ dict for {inst clock} $clock_of {
   if {[$inst findITerm SCD] == "NULL"} { error "[$inst getName] ([[$inst getMaster] getName]) is no scan flop" }
 }
 puts "scan flops: $scan_flops"
+puts "spare flops left out of the chains: $spare_flops"
 
 # SYNCHRONIZERS
 # Each first stage is followed in its chain by the flop that its output feeds, the second
@@ -218,4 +227,5 @@ puts $report "total_negative_slack_ns [format %.3f [sta::time_sta_ui [sta::total
 close $report
 report_design_area
 
+check_spares
 finish_stage scan $level_dir/05_scan.odb yvec_engine

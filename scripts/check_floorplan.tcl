@@ -32,6 +32,7 @@ set pin_layers(yvec_top) {Metal2 Metal3 Metal4 Metal5 TopMetal1}
 set chain_clocks(yvec_engine) {0 clk_core 1 clk_core 2 clk_core 3 clk_core 4 clk_core 5 clk_core}
 set chain_clocks(yvec_top) {24 clk_core 25 clk_core 26 clk_core 27 clk_ring 28 clk_ft}
 set engine_chains 6
+set port_strips {west 90.0 east 65.0}  ;# die-edge port buffer strips of the top, um
 
 set failures 0
 proc result {check passed detail} {
@@ -55,11 +56,20 @@ proc overlaps {a b} {
 }
 
 # READ
-if {![info exists ::env(PLACED_ODB)] || ![file readable $::env(PLACED_ODB)]} {
-  puts "floorplan check: PLACED_ODB names no readable database"
+# A routed database can be given as FINAL_ODB or as PLACED_ODB. Its stage is told from the
+# database itself, by the signal wires it holds.
+if {[info exists ::env(FINAL_ODB)]} {
+  set odb_file $::env(FINAL_ODB)
+} elseif {[info exists ::env(PLACED_ODB)]} {
+  set odb_file $::env(PLACED_ODB)
+} else {
+  set odb_file ""
+}
+if {![file readable $odb_file]} {
+  puts "floorplan check: neither FINAL_ODB nor PLACED_ODB names a readable database"
   exit 1
 }
-read_db $::env(PLACED_ODB)
+read_db $odb_file
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set level [$block getName]
@@ -70,7 +80,19 @@ if {![info exists pin_sides($level)]} {
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set core [$block getCoreArea]
-puts "floorplan check of $level ([file tail $::env(PLACED_ODB)])"
+
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+if {[info exists ::env(FINAL_ODB)] && !$routed} {
+  puts "floorplan check: FINAL_ODB names [file tail $odb_file], which holds no routing"
+  exit 1
+}
+puts "floorplan check of $level ([file tail $odb_file], [expr {$routed ? "routed" : "placed"}])"
 
 set macros {}
 set cells {}
@@ -88,6 +110,8 @@ foreach inst [$block getInsts] {
 # are left out, because placement, repair and the clock tree add them later.
 if {$level ne "yvec_engine"} {
   puts [format "%-14s %-12s %s" utilization "not checked" "the top has no start target"]
+} elseif {$routed} {
+  puts [format "%-14s %-12s %s" utilization "not checked" "the target holds at the start, and timing repair has resized cells since"]
 } else {
   run_check utilization {
     set area 0.0
@@ -484,6 +508,293 @@ if {$level eq "yvec_top"} {
     result engine-scan [expr {[llength $misses] == 0}] \
       [expr {[llength $misses] ? [join [lrange $misses 0 9] "; "] : "[expr {4 * $engine_chains}] engine chains joined to their ports"}]
   }
+}
+
+# SPARE CELLS
+# A spare that is wired otherwise than the plan's unused state is used by an ECO. That fails
+# unless the file named by ECO_SPARES lists the instance.
+set spare_plan [file normalize [file join [file dirname [info script]] .. flow spare_plan.tcl]]
+
+proc connections {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return "open" }
+  set others {}
+  foreach bterm [$net getBTerms] { lappend others "port [$bterm getName]" }
+  foreach other [$net getITerms] {
+    if {$other ne $iterm && [$other getSigType] ni {POWER GROUND}} {
+      lappend others "[[$other getInst] getName]/[[$other getMTerm] getName]"
+    }
+  }
+  if {[llength $others] > 3} { set others [concat [lrange $others 0 2] [list "[expr {[llength $others] - 3}] more"]] }
+  return "on [$net getName] ([expr {[llength $others] ? [join $others ", "] : "nothing else"}])"
+}
+
+proc is_open {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 1 }
+  if {[llength [$net getBTerms]]} { return 0 }
+  foreach other [$net getITerms] {
+    if {$other ne $iterm && [$other getSigType] ni {POWER GROUND}} { return 0 }
+  }
+  return 1
+}
+
+proc tied_in_group {iterm group} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]]} { return 0 }
+  set drivers {}
+  foreach other [$net getITerms] {
+    if {[$other getIoType] in {OUTPUT INOUT}} { lappend drivers [$other getInst] }
+  }
+  if {[llength $drivers] != 1} { return 0 }
+  set driver [lindex $drivers 0]
+  return [expr {[regexp "^${group}_tie\[0-9\]+\$" [$driver getName]] && [[$driver getMaster] getName] eq "sg13g2_tielo"}]
+}
+
+proc driven_by_logic {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} { return 0 }
+  if {[llength [$net getBTerms]]} { return 1 }
+  foreach other [$net getITerms] {
+    if {[$other getIoType] eq "OUTPUT" && ![string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc contains {box x y} {
+  return [expr {[um [$box xMin]] <= $x && $x <= [um [$box xMax]] && [um [$box yMin]] <= $y && $y <= [um [$box yMax]]}]
+}
+
+run_check spare-groups {
+  source $spare_plan
+  set spare_reach $spare_reach_um($level)
+  set roles [dict create {*}$spare_group]
+  set groups [dict create]
+  set misses {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}* $name]} { continue }
+    if {![regexp "^${spare_prefix}g(\[0-9\]+)_(.+)\$" $name - number role]} {
+      lappend misses "$name is not a spare name"
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    set group ${spare_prefix}g$number
+    if {[regexp {^tie[0-9]+$} $role]} {
+      if {$master ne "sg13g2_tielo"} { lappend misses "$name is $master" }
+      dict lappend groups $group ties $inst
+    } elseif {![dict exists $roles $role]} {
+      lappend misses "$name has no role in the plan"
+    } elseif {$master ne [dict get $roles $role]} {
+      lappend misses "$name is $master, planned [dict get $roles $role]"
+    } elseif {![$inst isPlaced]} {
+      lappend misses "$name is not placed"
+    } else {
+      dict set groups $group cells $role $inst
+    }
+  }
+
+  # Complete groups and their centres
+  set numbers {}
+  set complete {}
+  set centres {}
+  foreach group [lsort -dictionary [dict keys $groups]] {
+    lappend numbers [scan [string range $group [string length ${spare_prefix}g] end] %d]
+    set cells [expr {[dict exists $groups $group cells] ? [dict get $groups $group cells] : {}}]
+    set absent {}
+    foreach role [dict keys $roles] {
+      if {![dict exists $cells $role]} { lappend absent $role }
+    }
+    if {[llength $absent]} {
+      lappend misses "$group lacks [join $absent ", "]"
+      continue
+    }
+    set x 0.0
+    set y 0.0
+    dict for {role inst} $cells {
+      set box [$inst getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    lappend complete $group
+    lappend centres [um [expr {$x / [dict size $cells]}]] [um [expr {$y / [dict size $cells]}]]
+  }
+
+  # The flow numbers its groups from g01 and records the count on the block, so a lost group
+  # is seen here even where its neighbours still cover its cells.
+  set numbers [lsort -integer -unique $numbers]
+  set gaps {}
+  set planned [odb::dbIntProperty_find $block spare_groups]
+  if {$planned == "NULL"} {
+    lappend misses "the block records no spare group count"
+    set planned_count [expr {[llength $numbers] ? [lindex $numbers end] : 0}]
+  } else {
+    set planned_count [$planned getValue]
+  }
+  for {set number 1} {$number <= $planned_count} {incr number} {
+    if {$number ni $numbers} { lappend gaps [format "g%02d" $number] }
+  }
+  foreach number $numbers {
+    if {$number < 1 || $number > $planned_count} { lappend misses [format "group g%02d is outside the recorded count %d" $number $planned_count] }
+  }
+  if {[llength $gaps]} { lappend misses "no group [join $gaps ", "]" }
+  if {[llength $complete] == 0} { lappend misses "no complete group of $spare_prefix cells" }
+
+  # Grid points
+  # The grid's origin is taken from the groups, as the one that puts most of them within their
+  # stand-off of a point. Every point on a free row must then have a group within half a pitch,
+  # which finds a lost group that its neighbours' reach would hide.
+  set pitch $spare_pitch_um($level)
+  set standoff [expr {$spare_reach - $pitch}]
+  set origin {}
+  set best -1
+  foreach {x y} $centres {
+    set candidate [list [expr {fmod($x, $pitch)}] [expr {fmod($y, $pitch)}]]
+    set count 0
+    foreach {other_x other_y} $centres {
+      set dx [expr {abs(fmod($other_x - [lindex $candidate 0] + 1.5 * $pitch, $pitch) - 0.5 * $pitch)}]
+      set dy [expr {abs(fmod($other_y - [lindex $candidate 1] + 1.5 * $pitch, $pitch) - 0.5 * $pitch)}]
+      if {$dx + $dy <= $standoff} { incr count }
+    }
+    if {$count > $best} {
+      set best $count
+      set origin $candidate
+    }
+  }
+  set row_boxes [lmap row [$block getRows] { $row getBBox }]
+  set macro_boxes [lmap macro $macros { $macro getBBox }]
+  set points 0
+  set empty {}
+  if {[llength $origin]} {
+    lassign $origin origin_x origin_y
+    set west_limit [expr {$level eq "yvec_top" ? [um [$die xMin]] + [dict get $port_strips west] : [um [$core xMin]]}]
+    set east_limit [expr {$level eq "yvec_top" ? [um [$die xMax]] - [dict get $port_strips east] : [um [$core xMax]]}]
+    for {set y $origin_y} {$y < [um [$core yMax]]} {set y [expr {$y + $pitch}]} {
+      for {set x $origin_x} {$x < $east_limit} {set x [expr {$x + $pitch}]} {
+        if {$x < $west_limit || $y < [um [$core yMin]]} { continue }
+        set free 0
+        foreach box $row_boxes { if {[contains $box $x $y]} { set free 1; break } }
+        foreach box $macro_boxes { if {[contains $box $x $y]} { set free 0 } }
+        if {!$free} { continue }
+        incr points
+        set found 0
+        foreach {group_x group_y} $centres {
+          if {abs($x - $group_x) + abs($y - $group_y) <= $pitch / 2.0} { set found 1; break }
+        }
+        if {!$found} { lappend empty [format "(%.0f %.0f)" $x $y] }
+      }
+    }
+  }
+  if {[llength $empty]} { lappend misses "no group near grid point [join $empty ", "]" }
+
+  set diodes [expr {[llength $complete] * [llength [lsearch -all [dict values $roles] sg13g2_antennanp]]}]
+  set shown [lrange $misses 0 9]
+  if {[llength $misses] > 10} { lappend shown "[expr {[llength $misses] - 10}] more" }
+  result spare-groups [expr {[llength $misses] == 0}] [expr {[llength $misses] ? [join $shown "; "] : \
+    [format "%d complete groups of %d cells, %d antenna diodes, %d grid points of %.0f um held" \
+      [llength $complete] [dict size $roles] $diodes $points $pitch]}]
+}
+
+run_check spare-use {
+  if {![info exists groups] || [dict size $groups] == 0} { error "no spare group to check" }
+  set listed {}
+  if {[info exists ::env(ECO_SPARES)]} {
+    set file [open $::env(ECO_SPARES)]
+    foreach line [split [read $file] "\n"] {
+      set line [string trim $line]
+      if {$line ne "" && ![string match #* $line]} { lappend listed $line }
+    }
+    close $file
+  }
+  set misses {}
+  set used {}
+  set unused 0
+  dict for {group content} $groups {
+    if {![dict exists $content cells]} { continue }
+    dict for {role inst} [dict get $content cells] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set changes {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} { continue }
+        set pin [[$iterm getMTerm] getName]
+        if {$master eq "sg13g2_antennanp" || [$iterm getIoType] eq "OUTPUT"} {
+          set held [is_open $iterm]
+        } elseif {$pin in {CLK RESET_B}} {
+          if {$pin eq "CLK" && [clock_root $inst] eq ""} {
+            lappend misses "$name/CLK reaches no clock port, [connections $iterm]"
+          }
+          if {$pin eq "RESET_B" && ![driven_by_logic $iterm]} {
+            lappend misses "$name/RESET_B has no reset driver, [connections $iterm]"
+          }
+          continue
+        } else {
+          set held [tied_in_group $iterm $group]
+        }
+        if {!$held} { lappend changes "$pin [connections $iterm]" }
+      }
+      if {[llength $changes] == 0} {
+        incr unused
+        if {$name in $listed} { lappend misses "$name is listed as used but is held unused" }
+        continue
+      }
+      set entry "$name used by an ECO: [join $changes "; "]"
+      if {$name in $listed} {
+        lappend used $entry
+      } else {
+        lappend misses "$entry, not listed"
+      }
+    }
+  }
+  foreach name $listed {
+    if {[$block findInst $name] eq "NULL" || ![string match ${spare_prefix}* $name]} { lappend misses "listed $name is no spare here" }
+  }
+  foreach entry $used { puts [format "%-14s %-12s %s" spare-use listed $entry] }
+  set shown [lrange $misses 0 9]
+  if {[llength $misses] > 10} { lappend shown "[expr {[llength $misses] - 10}] more" }
+  result spare-use [expr {[llength $misses] == 0}] [expr {[llength $misses] ? [join $shown "; "] : \
+    "$unused spares tied and open, [llength $used] used by a listed ECO"}]
+}
+
+# Cells are measured from their centres. Fill, decap, tie and diode cells are left out, and
+# at the top so are the die-edge port buffer strips, whose rows have no room for a group.
+run_check spare-reach {
+  if {![info exists centres] || [llength $centres] == 0} { error "no complete spare group" }
+  set west_strip [expr {[$die xMin] + round([dict get $port_strips west] * $dbu)}]
+  set east_strip [expr {[$die xMax] - round([dict get $port_strips east] * $dbu)}]
+  set measured 0
+  set stripped 0
+  set beyond 0
+  set worst -1.0
+  set worst_cell ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced] || [string match ${spare_prefix}* [$inst getName]]} { continue }
+    if {[$master getType] ni {CORE CORE_FEEDTHRU}} { continue }
+    if {[regexp {^sg13g2_(fill|decap|tie|antenna)} [$master getName]]} { continue }
+    set box [$inst getBBox]
+    if {$level eq "yvec_top" && ([$box xMax] <= $west_strip || [$box xMin] >= $east_strip)} {
+      incr stripped
+      continue
+    }
+    set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+    set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+    set nearest Inf
+    foreach {group_x group_y} $centres {
+      set distance [expr {abs($x - $group_x) + abs($y - $group_y)}]
+      if {$distance < $nearest} { set nearest $distance }
+    }
+    incr measured
+    if {$nearest > $spare_reach} { incr beyond }
+    if {$nearest > $worst} {
+      set worst $nearest
+      set worst_cell [format "%s at (%.1f %.1f)" [$inst getName] $x $y]
+    }
+  }
+  if {$measured == 0} { error "no standard cell to measure" }
+  set strip_note [expr {$level eq "yvec_top" ? ", $stripped in the port buffer strips left out" : ""}]
+  result spare-reach [expr {$beyond == 0}] [format "%d of %d cells beyond %.0f um, farthest %.1f um (%s)%s" \
+    $beyond $measured $spare_reach $worst $worst_cell $strip_note]
 }
 
 if {$failures} {

@@ -61,11 +61,36 @@ antenna-view-probe:
 	@BUILD=$(BUILD) TECH_DIR=$(TECH_DIR) THREADS=$(CHECK_THREADS) WORK=$(CHECKS_DIR)/antenna-view \
 	  ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef TOP_DEF=$(TOP_DIR)/final.def scripts/antenna_view_probe.sh
 
+# The spare groups of a level's final database against the plan (the floorplan check, which
+# skips only the utilization target on a routed database). ECO_SPARES names a file that lists
+# the spares that a change under eco/ uses.
+.PHONY: check-spares
+check-spares:
+	@$(if $(ECO_SPARES),ECO_SPARES=$(ECO_SPARES)) FINAL_ODB=$(BUILD)/$(LEVEL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The spread of clock arrivals over the top's own clk_core registers at the slow corner, against
+# the target that the specification derives under Clocks and resets.
+.PHONY: clock-skew
+clock-skew:
+	@mkdir -p $(CHECKS_DIR)
+	@TECH_DIR=$(TECH_DIR) ODB=$(TOP_DIR)/final.odb PARASITICS=$(TOP_DIR)/final_slow.spef \
+	  ENGINE_LIB=$(ENGINE_DIR)/yvec_engine_slow.lib SDC=constraints/yvec_top_func.sdc SKEW_TARGET_NS=0.35 \
+	  OUT=$(CHECKS_DIR)/clock_skew.txt openroad -no_init -no_splash -exit -threads 1 scripts/clock_skew.tcl
+
+# Each input pin's diode must join the pin at or below the pin's lowest layer, or the level's
+# LEF must state the diffusion from the layer where it joins.
+.PHONY: pin-diode-layers
+pin-diode-layers:
+	@ODB=$(BUILD)/$(LEVEL)/final.odb LEF=$(BUILD)/$(LEVEL)/$(LEVEL).lef \
+	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_diode_layers.tcl
+
 # Every check on both levels, in turn, with a count at the end.
 CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
   "correlation LEVEL=yvec_engine" "correlation LEVEL=yvec_top" \
-  "antenna-strict LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_top" "antenna-view-probe"
+  "antenna-strict LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
+  "check-spares LEVEL=yvec_engine" "check-spares LEVEL=yvec_top" "clock-skew" \
+  "pin-diode-layers LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_top"
 
 checks: $(CELL_MODELS)
 	@passed=0; failed=0; \

@@ -11,7 +11,7 @@ from pathlib import Path
 ENGINE_CHAINS = 6
 ENGINE_COPIES = 4
 SPARE_BITS = 32
-FLOPS = re.compile(r"^\s*sg13g2_s?df\w+\s", re.M)
+FLOPS = re.compile(r"^\s*sg13g2_s?df\w+\s+(\\\S+|\w+)", re.M)
 
 level = sys.argv[1] if len(sys.argv) > 1 else ""
 started = time.time()
@@ -54,6 +54,22 @@ def read_listing(path):
     return chains
 
 
+# Spare flops are left out of the chains. Their names start with the prefix of the spare cell
+# plan, and a plan without one stops the check.
+def spare_prefix(path):
+    match = re.search(r"^set spare_prefix (\S+)", open(need(path)).read(), re.M)
+    if not match:
+        finish(False, f"{path} gives no spare prefix")
+    return match.group(1)
+
+
+def count_flops(text, where):
+    names = FLOPS.findall(text)
+    spares = [name for name in names if name.lstrip("\\").startswith(prefix)]
+    print(f"{where}: {len(names)} flops, {len(spares)} spare flops left out ({prefix}*)")
+    return len(names) - len(spares)
+
+
 def module_ports(path, module):
     text = open(need(path)).read()
     body = re.search(rf"^module\s+{module}\b(.*?)^endmodule", text, re.S | re.M)
@@ -76,16 +92,17 @@ cell_models = os.environ.get("CELL_MODELS", "").split()
 if not cell_models:
     finish(False, "CELL_MODELS names no cell models")
 cell_files = [need(path) for path in cell_models] + ["scripts/cell_models.v"]
+prefix = spare_prefix(os.environ.get("SPARE_PLAN", "flow/spare_plan.tcl"))
 
 ports, text = module_ports(netlist, level)
 sources = [netlist]
-flops = len(FLOPS.findall(text))
+flops = count_flops(text, netlist)
 chains = read_listing(listing)
 if level == "yvec_top":
     engine_chains = read_listing(engine_listing)
     engine_text = module_ports(engine_netlist, "yvec_engine")[1]
     sources.append(engine_netlist)
-    flops += ENGINE_COPIES * len(FLOPS.findall(engine_text))
+    flops += ENGINE_COPIES * count_flops(engine_text, engine_netlist)
     for bit in range(ENGINE_COPIES * ENGINE_CHAINS):
         if bit % ENGINE_CHAINS not in engine_chains:
             finish(False, f"{engine_listing} has no chain {bit % ENGINE_CHAINS}")

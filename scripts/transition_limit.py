@@ -30,15 +30,15 @@ def table(block, kind):
     return slews, loads, rows
 
 
-def load_at_limit(slews, loads, rows, input_slew):
+def load_at_limit(slews, loads, rows, input_slew, limit=LIMIT_NS):
     # Row interpolation at the input slew, then the load at which the output reaches the limit.
     upper = next(index for index, slew in enumerate(slews) if slew >= input_slew)
     lower = upper - 1
     share = (input_slew - slews[lower]) / (slews[upper] - slews[lower])
     row = [low + share * (high - low) for low, high in zip(rows[lower], rows[upper])]
     for index in range(1, len(loads)):
-        if row[index] >= LIMIT_NS:
-            part = (LIMIT_NS - row[index - 1]) / (row[index] - row[index - 1])
+        if row[index] >= limit:
+            part = (limit - row[index - 1]) / (row[index] - row[index - 1])
             return loads[index - 1] + part * (loads[index] - loads[index - 1])
     sys.exit("transition-limit: FAIL (the table never reaches the limit)")
 
@@ -87,3 +87,25 @@ wire_slew = 2.2 * 0.5 * resistance * 1e3 * capacitance * 1e-12 * length ** 2 * 1
 print(f"largest slow-corner wire capacitance: {layer} in {name}, {1000 * capacitance:.3f} fF/um")
 print(f"wire that sg13g2_buf_1 drives to the limit with one {1000 * PIN_LOAD_PF:.0f} fF load: {length:.0f} um"
       f" (the wire's own RC adds {1000 * wire_slew:.0f} ps)")
+
+# SPARE REACH
+# A metal-only ECO cannot repair, so the weakest spare gate is held to the limit less the 20%
+# repair margin. The wire it then drives on a level's densest layer fixes that level's reach.
+SPARE_GATES = ("sg13g2_inv_1", "sg13g2_nand2_1", "sg13g2_nor2_1", "sg13g2_a21oi_1", "sg13g2_o21ai_1",
+               "sg13g2_mux2_1", "sg13g2_xor2_1")
+margin_limit = 0.8 * LIMIT_NS
+weakest = None
+for gate in SPARE_GATES:
+    block = cell_block(library, gate)
+    gate_load = min(load_at_limit(*table(block, kind), 0.3294, margin_limit)
+                    for kind in ("rise_transition", "fall_transition"))
+    if weakest is None or gate_load < weakest[1]:
+        weakest = (gate, gate_load)
+gate, gate_load = weakest
+print(f"weakest spare gate: {gate}, {margin_limit:.2f} ns at {1000 * gate_load:.1f} fF")
+for rc_file in sorted(glob.glob(os.path.join(tech_dir, "rc_yvec_*.tcl"))):
+    figures = slow_capacitance(rc_file)
+    layer, (_, capacitance) = max(figures.items(), key=lambda item: item[1][1])
+    reach = (gate_load - PIN_LOAD_PF) / capacitance
+    print(f"{os.path.basename(rc_file)}: {gate} drives {reach:.0f} um of {layer}"
+          f" ({1000 * capacitance:.3f} fF/um) to {margin_limit:.2f} ns with one {1000 * PIN_LOAD_PF:.0f} fF load")
