@@ -96,7 +96,7 @@ engine_gds: $(ENGINE_DIR)/final.gds
 # The same files as the placed engine's views, written again from the routed engine. The
 # top's rules take them as they are, so run this before the top is rebuilt.
 $(ENGINE_DIR)/stamps/views.sha: $(ENGINE_FINAL) FORCE
-	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_abstract.tcl flow/engine_abstract.sh flow/lef_antenna.py \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_abstract.tcl flow/engine_abstract.sh flow/lef_antenna.py scripts/pin_diode_layers.tcl \
 	  $(ENGINE_FINAL) $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)"
 

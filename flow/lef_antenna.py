@@ -12,6 +12,7 @@ MACRO_STATEMENTS = {"CLASS", "ORIGIN", "FOREIGN", "SIZE", "SYMMETRY", "SITE", "P
 PIN_STATEMENTS = {"SHAPE", "NETEXPR", "MUSTJOIN", "TAPERRULE", "SUPPLYSENSITIVITY",
                   "GROUNDSENSITIVITY", "PROPERTY", "ANTENNAPARTIALMETALAREA", "ANTENNAPARTIALMETALSIDEAREA",
                   "ANTENNAPARTIALCUTAREA", "ANTENNAMAXAREACAR", "ANTENNAMAXSIDEAREACAR", "ANTENNAMAXCUTCAR"}
+ROUTING_LAYERS = ("Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2")
 Figures = namedtuple("Figures", "direction net gate diff gates diffs")
 AREA = re.compile(r"(ANTENNAGATEAREA|ANTENNADIFFAREA)\s+([0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?)(?:\s+LAYER\s+(\S+))?\s*;")
 
@@ -227,6 +228,23 @@ def read_def(path):
     return components, pins, pin_nets, net_members
 
 
+# DIODE JOINS
+def read_joins(path):
+    if not path.is_file():
+        fail(f"{path} is missing")
+    joins = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 3:
+            fail(f"{path}:{number}: cannot read '{line}'")
+        if words[0] in joins:
+            fail(f"{path}:{number}: pin {words[0]} given twice")
+        joins[words[0]] = (words[1], words[2])
+    if not joins:
+        fail(f"{path} lists no pin")
+    return joins
+
+
 # NET FIGURES
 def net_figures(net, members, components, masters, diodes):
     gate = Decimal(0)
@@ -269,8 +287,15 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, type=Path)
     parser.add_argument("--lef", action="append", required=True, type=Path)
     parser.add_argument("--output", type=Path)
+    parser.add_argument("--joins", type=Path)
+    parser.add_argument("--top-layer", choices=ROUTING_LAYERS)
     options = parser.parse_args()
     output = options.output or options.abstract
+    joins = {}
+    if options.joins:
+        if not options.top_layer:
+            fail("--joins needs --top-layer")
+        joins = read_joins(options.joins)
 
     masters = {}
     for path in options.lef:
@@ -290,6 +315,7 @@ def main():
     inserts = {}
     figures = {}
     diodes = set()
+    raised = []
     for pin in abstract.pins.values():
         if pin.use in SUPPLY_USES:
             continue
@@ -306,16 +332,41 @@ def main():
         figures[pin.name] = Figures(pin.direction, net, gate, diff, gates, diffs)
 
         layer = pin.layers[0]
+        diff_layers = [layer]
+        if joins and pin.direction == "INPUT":
+            if pin.name not in joins:
+                fail(f"input PIN {pin.name} of {options.abstract} is not in {options.joins}")
+            pin_layer, join_layer = joins.pop(pin.name)
+            if pin_layer != layer:
+                fail(f"{options.joins} puts PIN {pin.name} on {pin_layer}, {options.abstract} on {layer}")
+            if join_layer == "none":
+                fail(f"{options.joins}: the diode of PIN {pin.name} never joins the pin")
+            if join_layer != layer:
+                if layer not in ROUTING_LAYERS or join_layer not in ROUTING_LAYERS:
+                    fail(f"PIN {pin.name}: {layer} or {join_layer} is not a routing layer")
+                bottom = ROUTING_LAYERS.index(join_layer)
+                top = ROUTING_LAYERS.index(options.top_layer)
+                if bottom < ROUTING_LAYERS.index(layer) or bottom > top:
+                    fail(f"PIN {pin.name} on {layer} joins its diode on {join_layer}, outside {layer}-{options.top_layer}")
+                if not diffs:
+                    fail(f"{options.joins} gives PIN {pin.name} a diode, but net {net} has no diffusion")
+                diff_layers = list(ROUTING_LAYERS[bottom:top + 1])
+                raised.append(pin.name)
         block = []
         if diffs:
-            block.append(f"    ANTENNADIFFAREA {text(diff)} LAYER {layer} ;")
+            for diff_layer in diff_layers:
+                block.append(f"    ANTENNADIFFAREA {text(diff)} LAYER {diff_layer} ;")
         if gates:
             block.append("    ANTENNAMODEL OXIDE1 ;")
             block.append(f"      ANTENNAGATEAREA {text(gate)} LAYER {layer} ;")
         inserts[pin.port_index] = block
+    if joins:
+        fail(f"{options.joins} lists pins that are not inputs of {options.abstract}: {', '.join(sorted(joins))}")
 
     # WRITE
     written = [f"# Antenna figures by flow/lef_antenna.py from {options.def_path}"]
+    if raised:
+        written.append(f"# Input pins whose diode joins above the pin layer carry diffusion from that layer up to {options.top_layer}")
     for index, line in enumerate(lines):
         written.extend(inserts.get(index, []))
         written.append(line)
@@ -344,6 +395,9 @@ def main():
     print(f"input pins without diffusion: {len(bare_inputs)}" + (f" ({listed(bare_inputs)})" if bare_inputs else ""))
     if bare_outputs:
         print(f"output pins without diffusion: {len(bare_outputs)} ({listed(bare_outputs)})")
+    if options.joins:
+        print(f"input pins with diffusion from the diode's join layer up: {len(raised)}"
+              + (f" ({listed(raised)})" if raised else ""))
     if diodes:
         print(f"input pins without gate taken as diodes: {', '.join(sorted(diodes))} (CLASS {DIODE_CLASS})")
 

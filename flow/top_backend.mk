@@ -144,7 +144,8 @@ TOP_VIEWS := $(TOP_DIR)/yvec_top.lef $(TOP_DIR)/yvec_top_slow.lib $(TOP_DIR)/yve
   $(TOP_DIR)/yvec_top_fast.lib
 
 $(TOP_DIR)/stamps/views.sha: $(TOP_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_abstract.tcl flow/top_abstract.sh flow/lef_antenna.py $(TOP_FINAL) $(ENGINE_VIEWS) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_abstract.tcl flow/top_abstract.sh flow/lef_antenna.py scripts/pin_diode_layers.tcl \
+	  $(TOP_FINAL) $(ENGINE_VIEWS) \
 	  $(TOP_SDC_FILES) -- "$(TOOLS)"
 
 $(TOP_DIR)/reports/views.txt: $(TOP_DIR)/stamps/views.sha

@@ -56,9 +56,65 @@ proc protect_port_nets {} {
   return $count
 }
 
+# An engine input whose own diode joins above the pin layer has its diffusion stated in the
+# engine's LEF from that layer up only. The antenna checker reads the largest figure of a pin
+# whatever its layer, so those pins are found from the LEF text and each gets a diode of the
+# top's beside it, just outside the engine.
+proc engine_pins_joined_above {lef_file} {
+  set handle [open $lef_file]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set pins {}
+  set pin ""
+  foreach line $lines {
+    if {[regexp {^\s*PIN (\S+)} $line -> name]} {
+      set pin $name
+      set input 0
+      set pin_layer ""
+      set stated {}
+      continue
+    }
+    if {$pin eq ""} { continue }
+    if {[regexp {DIRECTION INPUT} $line]} { set input 1 }
+    if {[regexp {ANTENNADIFFAREA [0-9.]+(?: LAYER (\S+))? ;} $line -> layer]} { lappend stated $layer }
+    if {$pin_layer eq "" && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} { set pin_layer $layer }
+    if {[regexp {^\s*END (\S+)} $line -> name] && $name eq $pin} {
+      if {$input && [llength $stated] > 0 && "" ni $stated && $pin_layer ni $stated} { lappend pins $pin }
+      set pin ""
+    }
+  }
+  return $pins
+}
+
+proc protect_engine_pins {pins} {
+  global block diode_master
+  set site_gap [expr {round(3.0 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach name {u_engine0 u_engine1 u_engine2 u_engine3} {
+    set engine [$block findInst $name]
+    set box [$engine getBBox]
+    foreach pin $pins {
+      set iterm [$engine findITerm $pin]
+      if {$iterm == "NULL" || [$iterm getNet] == "NULL"} { continue }
+      lassign [$iterm getAvgXY] ok x y
+      if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $site_gap - [$diode_master getWidth]}]
+      } else {
+        set x [expr {[$box xMax] + $site_gap}]
+      }
+      add_diode [$iterm getNet] $x $y
+      incr count
+    }
+  }
+  return $count
+}
+
 set diode_count 0
 protect_engine_loads
 puts "antenna diodes at gates that the engines drive: $diode_count"
+set joined_above [engine_pins_joined_above $::env(ENGINE_LEF)]
+puts "engine inputs whose diode joins above the pin layer: [llength $joined_above]"
+puts "antenna diodes beside those engine pins: [protect_engine_pins $joined_above]"
 puts "antenna diodes at the input pins outside the channels: [protect_port_nets]"
 global_connect
 detailed_placement

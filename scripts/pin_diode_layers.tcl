@@ -130,11 +130,56 @@ foreach layer [[[ord::get_db] getTech] getLayers] {
   if {[$layer getRoutingLevel] > 0} { dict set level_names [$layer getRoutingLevel] [$layer getName] }
 }
 
+# LEF STATEMENTS
+# Diffusion per pin as {area layer}, with an empty layer where the line has no LAYER.
+set lef_pins {}
+set lef_diff [dict create]
+if {[info exists ::env(LEF)]} {
+  set file [open $::env(LEF)]
+  set lef_pin ""
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^\s*PIN\s+(\S+)\s*$} $line -> name]} {
+      set lef_pin $name
+      lappend lef_pins $name
+    } elseif {$lef_pin ne "" && [regexp {^\s*END\s+(\S+)\s*$} $line -> name] && $name eq $lef_pin} {
+      set lef_pin ""
+    } elseif {$lef_pin ne "" && [regexp {^\s*ANTENNADIFFAREA\s} $line]} {
+      if {![regexp {^\s*ANTENNADIFFAREA\s+(\S+)(?:\s+LAYER\s+(\S+))?\s*;\s*$} $line -> area layer]} {
+        error "cannot read '[string trim $line]' in PIN $lef_pin of $::env(LEF)"
+      }
+      dict lappend lef_diff $lef_pin [list $area $layer]
+    }
+  }
+  close $file
+  if {[llength $lef_pins] == 0} { error "$::env(LEF) has no PIN" }
+}
+set level_numbers [dict create]
+dict for {level name} $level_names { dict set level_numbers $name $level }
+
+# Reason a pin joined above its own layer is not covered by the LEF, or empty when it is.
+proc lef_shortfall {pin join_level} {
+  global lef_pins lef_diff level_numbers
+  if {$pin ni $lef_pins} { return "not in the LEF" }
+  if {![dict exists $lef_diff $pin]} { return "no ANTENNADIFFAREA in the LEF" }
+  foreach statement [dict get $lef_diff $pin] {
+    lassign $statement area layer
+    if {$layer eq ""} { return "ANTENNADIFFAREA $area without LAYER" }
+    if {![dict exists $level_numbers $layer]} { return "ANTENNADIFFAREA on $layer, not a routing layer" }
+    if {[dict get $level_numbers $layer] < $join_level} { return "ANTENNADIFFAREA on $layer, below the join" }
+  }
+  return ""
+}
+
+set report_only [expr {[info exists ::env(REPORT_ONLY)] && $::env(REPORT_ONLY) eq "1"}]
 set inputs 0
 set joined 0
 set above {}
+set stated {}
+set unstated {}
+set never {}
 set bare {}
 set undecoded {}
+set joins {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] in {POWER GROUND}} { continue }
@@ -149,10 +194,12 @@ foreach bterm [$block getBTerms] {
   }
   if {[llength $pin_shapes] == 0} {
     lappend undecoded "$pin (no pin shape)"
+    lappend joins "$pin none none"
     puts "UNDECODED $pin: no pin shape"
     continue
   }
   set pin_level [lindex [lsort -integer -index 0 $pin_shapes] 0 0]
+  set pin_layer [dict get $level_names $pin_level]
 
   set diodes {}
   set nodes [list [list 0 $pin_shapes]]
@@ -165,11 +212,13 @@ foreach bterm [$block getBTerms] {
   }
   if {[llength $diodes] == 0} {
     lappend bare $pin
+    lappend joins "$pin $pin_layer none"
     puts "NO-DIODE $pin"
     continue
   }
   if {[catch {lappend nodes {*}[wire_nodes $net]} message]} {
     lappend undecoded "$pin ($message)"
+    lappend joins "$pin $pin_layer none"
     puts "UNDECODED $pin: $message"
     continue
   }
@@ -190,6 +239,7 @@ foreach bterm [$block getBTerms] {
   }
   if {$join_level == $pin_level} {
     incr joined
+    lappend joins "$pin $pin_layer $pin_layer"
     continue
   }
 
@@ -211,19 +261,49 @@ foreach bterm [$block getBTerms] {
   if {$join_level == 0} {
     set join_name never
     set join_diode $nearest
+    lappend never $pin
+    lappend joins "$pin $pin_layer none"
   } else {
     set join_name [dict get $level_names $join_level]
+    lappend above $pin
+    lappend joins "$pin $pin_layer $join_name"
   }
-  lappend above $pin
   puts [format "ABOVE %s pin %s diode %s joined %s, nearest diode %.2f um from the pin" $pin \
-    [dict get $level_names $pin_level] [$join_diode getName] $join_name [expr {double($distance) / $dbu}]]
+    $pin_layer [$join_diode getName] $join_name [expr {double($distance) / $dbu}]]
+
+  # LEF coverage
+  if {$join_level == 0 || ![info exists ::env(LEF)]} { continue }
+  set shortfall [lef_shortfall $pin $join_level]
+  if {$shortfall eq ""} {
+    lappend stated $pin
+  } else {
+    lappend unstated $pin
+    puts "UNSTATED $pin: $shortfall"
+  }
+}
+
+# JOIN LIST
+if {[info exists ::env(JOINS)]} {
+  set file [open $::env(JOINS) w]
+  foreach line $joins { puts $file $line }
+  close $file
 }
 
 # SUMMARY
-puts "pin diode layers [$block getName]: $inputs input pins, $joined joined at the pin layer,\
- [llength $above] joined above it, [llength $bare] without a diode, [llength $undecoded] not decoded"
-if {$inputs == 0 || [llength $above] + [llength $bare] + [llength $undecoded] > 0} {
-  puts "pin diode layers [$block getName]: FAIL"
+# Without a LEF, pins joined above fail unless the run only reports them.
+if {[info exists ::env(LEF)]} {
+  set failures [concat $unstated $never $bare $undecoded]
+} elseif {$report_only} {
+  set failures [concat $never $bare $undecoded]
+} else {
+  set failures [concat $above $never $bare $undecoded]
+}
+set name [$block getName]
+puts "pin diode layers $name: $inputs input pins, $joined joined at the pin layer,\
+ [llength $above] joined above it, [llength $stated] stated in the LEF, [llength $never] never joined,\
+ [llength $bare] without a diode, [llength $undecoded] not decoded, [llength $failures] failures"
+if {$inputs == 0 || [llength $failures] > 0} {
+  puts "pin diode layers $name: FAIL"
   exit 1
 }
-puts "pin diode layers [$block getName]: PASS"
+puts "pin diode layers $name: PASS"
