@@ -4,8 +4,9 @@ Yeoville-VEC design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Only faults shown
 with a failing case were recorded. A second review of the fixed plan added S1 to
-S5. Each finding led to a change of the plan, and no requirement was eased. A
-later change of the architecture gets the same review and adds its rows here.
+S5, and the review of the spare-cell plan of release 1.2 added E1 to E5. Each
+finding led to a change of the plan, and no requirement was eased. A later
+change of the architecture gets the same review and adds its rows here.
 
 Findings
 --------
@@ -168,6 +169,50 @@ Findings
        unfinished frame is dropped without execution when a new ``sof``
        arrives.
      - ``test=ring_reset``, ``test=frames``
+   * - E1
+     - A spare flip-flop with its clock pin tied cannot be clocked by a metal
+       change. Every clock leaf drives eight sinks, the Liberty fanout limit,
+       so joining the flop to the nearest leaf makes nine, and a spare buffer
+       as a sub-leaf leaves the flop unbalanced. The reset nets are full too.
+     - high
+     - Spare flops are ordinary sinks of the clock and reset trees, balanced
+       with the other registers, with their data and scan inputs tied. They are
+       not ``dont_touch``. An ECO rewires only their data and output.
+     - Sign-off of both levels with the spares in the trees
+   * - E2
+     - A metal-only ECO has no legal antenna repair. Diodes go on free sites,
+       fill leaves none, and no new cell may be added, while the strict deck
+       marked 72 gates on the routed top of run r11 before its antenna ECO.
+     - high
+     - Each spare group holds two ``sg13g2_antennanp``, placed before fill.
+     - Floorplan check (spare section)
+   * - E3
+     - The scan scripts would count the spares. The scan flush counts every
+       scan flip-flop of the netlist against the chains, and the engine's
+       stitching stops on a flop that ``clk_core`` does not clock.
+     - medium
+     - One list of spare instances, found by the ``eco_spare_`` prefix, which
+       stitching and the scan flush leave out and report.
+     - ``make scan-flush`` at both levels, floorplan check
+   * - E4
+     - A fixed reach contradicted a small count at the top. A 100 um reach over
+       the 300 x 2,340 um spine needs at least 36 groups, over 6% of the top's
+       5,113 logic cells, and the die-edge port buffer strips have no room for
+       a group.
+     - medium
+     - The reach is derived per level from the transition limit and the wire
+       RC, over the rows where logic stands, with the strips left out and
+       stated. The counts are stated per level against the logic cells.
+     - Floorplan check (reach)
+   * - E5
+     - The antenna fix would have stopped at the engine. The top's own input
+       pins use the same pin-diode procedure, and a level's own strict deck
+       never sees a parent's wire on its pins.
+     - medium
+     - The fix is made in the procedure that both levels share, and a check
+       of the routed net layers holds that each input pin's diode joins the
+       pin at or below the pin's lowest layer.
+     - ``make pin-diode-layers`` at both levels
 
 Found sound
 -----------

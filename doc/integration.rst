@@ -452,6 +452,45 @@ metal area for the block's own wiring behind a pin. That wiring is a short
 route from the pin to its buffer and diode, and the strict antenna deck covers
 it in the block's own checks.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells for metal-only ECOs. Their instance
+names start with ``eco_spare_``, and each group is named
+``eco_spare_g<NN>_<role>``. A group holds two ``sg13g2_inv_1``, two
+``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one each of ``sg13g2_a21oi_1``,
+``sg13g2_o21ai_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1`` and ``sg13g2_buf_4``,
+two ``sg13g2_sdfrbpq_1`` and two ``sg13g2_antennanp``, with four
+``sg13g2_tielo`` cells that hold its inputs low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Spare cells (ties)
+     - Reach
+     - Farthest cell from a group
+   * - ``yvec_engine``
+     - 38 (36 on the grid, 2 at ``u_issue`` and ``u_finish``)
+     - 570 (152)
+     - 180 um
+     - see the release record
+   * - ``yvec_top``
+     - 62 (60 on the grid, 2 at ``u_ring_node`` and ``u_output_merge``)
+     - 930 (248)
+     - 140 um
+     - see the release record
+
+A metal-only ECO may change metal and via layers only. It may disconnect a spare
+gate's inputs from their tie cells, wire its inputs and output, and use the
+spare diodes for antenna repair of its new wiring. The spare flip-flops are
+already clocked and reset by the trees, so an ECO wires only their data input
+and output, and a flip-flop put to use stays off the scan chains. No cell may be
+added, moved or removed. The floorplan check (``scripts/check_floorplan.tcl``)
+lists the spares that an ECO uses, and every other spare must stay tied and
+open.
+
 Views and corners
 -----------------
 

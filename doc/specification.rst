@@ -307,6 +307,36 @@ common wrappers.
 Each crossing keeps a maximum delay of one ``clk_core`` period (7.5 ns), with
 the hold check removed. The feed-through domain has no crossing.
 
+Top clock tree
+~~~~~~~~~~~~~~
+
+The tree builder balances the top's ``clk_core`` registers against the engines'
+edge, which is the arrival at an engine's ``clk_core`` pin plus the insertion
+delay that its timing view gives. A few registers at the engine ports stand
+several hundred um from the leaf that the builder gives them, and their clock
+pins would miss the clock slew limit. The flow moves those pins to chains of
+``sg13g2_buf_8`` repeaters at most 250 um apart. A chain hung below its leaf
+adds its repeaters to the path, and in run r11 this clocked such registers up
+to 0.63 ns late against their neighbours, which the five worst setup paths
+lost as skew. Each chain therefore starts higher in the tree, at the lowest
+branch net from which its repeaters take the place of tree levels, so that the
+far registers pass as many cells as the other registers of their branch. The
+chain never starts above a clock gate, and it does not start on a branch net
+that already drives eight loads.
+
+The spread of clock arrivals over the top's own ``clk_core`` registers at the
+slow corner is held to 0.35 ns, measured after extraction by
+``scripts/clock_skew.tcl`` (``make clock-skew``).
+
+- Setup does not set the target. The worst path of r11 had 1.46 ns of slack
+  before its skew, and the tree stage keeps 0.6 ns of setup margin for the
+  drift to global route, so about 0.86 ns of skew would still pass.
+- Hold sets it. Hold is repaired at the fast corner, where the tree's delays
+  are about 0.39 of those at the slow corner (1.243 and 3.164 ns mean register
+  arrival at the tree stage), so 0.35 ns at the slow corner is about 0.14 ns at
+  the fast one. That is close to the 0.1 ns hold margin of the repair, and a
+  wider spread would be paid in delay cells on short paths.
+
 Engine reset
 ~~~~~~~~~~~~
 
@@ -991,6 +1021,89 @@ Each level protects its own input pins against antenna charge. An
 whatever the parent routes onto the pin is discharged inside the level. The
 LEF abstract of each level states the gate and diffusion area behind every
 signal pin.
+
+ECO provision
+~~~~~~~~~~~~~
+
+A metal-only ECO changes only metal and via layers, so every cell that such a
+change needs must already stand in the base layers. Both levels therefore carry
+groups of spare cells, spread over the rows where their logic stands. Spare
+instances are named with the prefix ``eco_spare_``, which no design instance
+uses, and the plan is kept in ``flow/spare_plan.tcl``.
+
+The likeliest fixes of this design are in control and in the finish stage: an
+enable or select term added or inverted in ``u_issue``, the tap-set switch or
+the ring node's decode, a changed comparison or constant, one more register
+stage on a control bit, a term of the rounding or saturation, or one more ring
+register bit. One group holds the cells for one such fix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Used for
+   * - ``sg13g2_inv_1``
+     - 2
+     - inverting an enable, select or compare bit
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - adding a term to an enable or a decode
+   * - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - 1 each
+     - an AND-OR or OR-AND term in one stage
+   * - ``sg13g2_mux2_1``
+     - 1
+     - a changed select or constant
+   * - ``sg13g2_xor2_1``
+     - 1
+     - a changed comparison, rounding or saturation bit
+   * - ``sg13g2_buf_4``
+     - 1
+     - driving a new net up to the 450 um wire limit
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - an added register stage or ring register bit
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna repair of the new wiring
+
+The inputs of the spare gates and the data, scan data and scan enable inputs
+of the spare flip-flops are tied low through ``sg13g2_tielo`` cells of the
+group, at most eight loads to a tie cell. Outputs are left open, and so are the
+diodes' pins. The gates and their tie cells are ``dont_touch``. The flip-flops
+are ordinary sinks of the clock tree and of the reset tree, balanced with the
+other registers, because every clock leaf already drives eight sinks and a flop
+whose clock pin was tied could not be clocked later by a metal change. The tree
+builder stops on a ``dont_touch`` flop, so the flow finds the spare flops by
+name at the end of every stage and stops if one is missing. Spare flops stand
+outside the scan chains, and a flop that an ECO puts to use stays off them.
+Scan stitching and the scan flush check leave out every instance with the
+prefix and report the count.
+
+A metal-only ECO cannot repair what it builds, so the weakest spare gate is
+held to the 0.75 ns transition limit less the 20% repair margin. The weakest
+is ``sg13g2_o21ai_1``, which reaches 0.6 ns at 37.0 fF at the slow corner. With
+one 4 fF load it drives 190 um of the engine's densest wiring (Metal3,
+0.174 fF/um) and 144 um of the top's (Metal5, 0.229 fF/um), as printed by
+``scripts/transition_limit.py``. We allow about 10 um for the span of a group
+and set the reach, the Manhattan distance from any standard cell to the centre
+of a complete group, to 180 um in the engine and 140 um at the top. The groups
+stand at the centres of a square grid over the rows where the logic stands,
+with a pitch of 160 um in the engine and 120 um at the top. A cell at the
+corner of a square is then one pitch from the point, which leaves 20 um for a
+group to stand off its point on the nearest free sites. Extra groups stand at
+the centres of ``u_issue`` and ``u_finish`` in the engine and of
+``u_ring_node`` and ``u_output_merge`` at the top, where the likely fixes are.
+The top's die-edge port buffer strips are left out of the grid and of the
+reach. Their rows hold the port buffers and pin diodes in order and have no
+room for a group. The channels between the engines have no rows.
+
+The groups are placed after global placement and before detailed placement, on
+free sites found by query near each point. The CI floorplan check holds the
+placed engine to this plan, and ``make checks`` holds both final databases:
+every group present and complete, unused spares tied and open, and every cell
+within the reach. It lists the spares that a change under ``eco/`` uses.
 
 Review changes
 --------------
