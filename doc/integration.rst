@@ -446,8 +446,14 @@ figures, and the top's antenna check reads them. The figures of run r11 are:
      - 1.4136
 
 The chip's router must hold the kit's antenna ratios on its own wiring up to
-each pin, with these figures. An input's diode is joined inside the block below
-the pin's layer, so it counts from the pin's layer up. The abstract states no
+each pin, with these figures. An input's diode is usually joined inside the
+block at or below the pin's layer, so it counts from the pin's layer up. Where
+the block's router joined it only on a higher layer, the abstract states the
+diffusion with ``LAYER`` from that layer up and none below, and the chip must
+then protect the pin at the lower steps. The views stage lists each pin's join
+layer in ``reports/pin_diode_joins.txt``. OpenROAD's antenna checker takes a
+pin's largest diffusion whatever its layer, so the top reads those engine pins
+from the engine's abstract and puts a diode of its own beside each of them. The abstract states no
 metal area for the block's own wiring behind a pin. That wiring is a short
 route from the pin to its buffer and diode, and the strict antenna deck covers
 it in the block's own checks.
