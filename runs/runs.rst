@@ -199,3 +199,13 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die
+   * - r12
+     - 5d536ae (development build, not a release run)
+     - yvec_engine
+     - sign-off: all but ``record`` (spares changed cell area and power)
+     - +0.761
+     - 0
+     - +0.068
+     - 0
+     - 0
+     - 783,792 die; 318,380 cells
