@@ -54,15 +54,26 @@ set_operating_conditions -analysis_type on_chip_variation
 load_parasitics
 
 # PARASITICS
+set parasitic_faults {}
 if {$parasitics ne "placement"} {
+  # A driver without parasitics counts only where its net has a load, because the open outputs
+  # of spare cells have none. A partly annotated net always counts, and the spread is still
+  # printed before the check fails.
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set annotation [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers.*Found (\d+) partially unannotated drivers} $annotation -> unannotated partial]} {
     error "report_parasitic_annotation printed no count"
   }
-  if {$unannotated + $partial > 0} {
-    error "$parasitics leaves $unannotated drivers without parasitics and $partial partly annotated"
+  set section ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found \d+ (unannotated|partially)} $line -> section]} { continue }
+    if {![regexp {^ (\S+)$} $line -> name]} { continue }
+    set driver [get_pins -quiet $name]
+    set net [expr {$driver eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $driver]}]
+    if {$section eq "partially" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0)} {
+      lappend parasitic_faults $name
+    }
   }
 }
 
@@ -201,7 +212,10 @@ foreach path $paths {
 }
 
 # VERDICT
-set verdict [expr {$spread <= $target ? "PASS" : "FAIL"}]
+set verdict [expr {$spread <= $target && [llength $parasitic_faults] == 0 ? "PASS" : "FAIL"}]
+if {[llength $parasitic_faults] > 0} {
+  lappend lines "nets without full parasitics: [llength $parasitic_faults] ([lrange $parasitic_faults 0 4])"
+}
 lappend lines [format "clock skew %s: spread %.3f ns, target %.3f ns" $verdict $spread $target]
 set report [join $lines "\n"]
 puts $report
