@@ -98,3 +98,71 @@ on Metal4 and Metal5 only still reported 0 violating nets), so the top reads
 those 38 pins from the engine's LEF and puts a diode of its own beside each of
 them in all four engines (152 diodes). ``make pin-diode-layers`` passed on the
 engine.
+
+Top
+---
+
+The top's flow ran from 14:46 to 15:50 UTC. Global route had 0 overflow,
+detailed route left 0 router markers and 0 antenna nets after 3 repair rounds,
+and the strict antenna deck on the routed top found nothing to mark before its
+ECO:
+
+::
+
+  antenna yvec_top: PASS (0 markers over 31 rules)
+  marked_gates 0
+  diodes_at_engine_pins 0
+
+- Cells: 5,113 logic, 14,642 placed, of which 930 spares, 248 spare ties,
+  5,368 buffers, 510 delay cells, 1,224 diodes and 1,249 ties. The 152 diodes
+  beside the 38 engine pins that join above Metal3 are among the diodes.
+- Flow timing after extraction: setup +0.876 ns (slow), hold +0.309 ns (slow).
+  Flat timing: slow setup +0.773 ns (boundary +1.099 ns), fast hold +0.042 ns
+  (boundary +0.140 ns). The flat-timing check still fails, on its parasitics
+  item: one spare tie net (``eco_spare_g56_tie2/L_LO``) is only partly
+  annotated in both SPEF files, because the extraction gives one of its loads
+  (``A1`` of the group's ``sg13g2_a21oi_1``) no resistor path. This is a miss of
+  the spare holding, not of timing.
+- Clock skew (``make clock-skew``, extracted, slow corner): the spread over the
+  top's 1,416 own ``clk_core`` registers is 0.514 ns against the 0.35 ns target
+  (r11 0.684 ns), so the check fails. The latest registers are those of
+  ``u_output_merge.g_landing[3]`` behind a clock gate, reached over three
+  250 um repeater stages, which are slower than the tree levels they replace.
+  At the tree stage the spread was 0.521 ns, against 0.329 ns on a trial CTS
+  run without spares. The chain start is chosen by cell count, and choosing it
+  by delay is the next step.
+
+.. list-table:: Five worst setup paths of the top, func mode, slow corner
+   :header-rows: 1
+
+   * - Run
+     - Slack (ns)
+     - Launch clock (ns)
+     - Skew (ns)
+     - Path
+   * - r11
+     - +0.832 to +0.838
+     - 3.419
+     - -0.630, -0.631, -0.631, -0.363, -0.638
+     - ``last_grant[1]_reg`` to ``spare_word[*]_reg``
+   * - r12
+     - +0.876, +0.940, +0.960, +0.976, +0.980
+     - 3.367
+     - -0.503, -0.510, -0.511, -0.504, -0.501
+     - ``landing_valid[3]_reg`` to ``m_axis_tdata[*]_reg``
+
+- Correlation: the global-route slack item passes at the top (0 of 200
+  endpoints over 225 ps, largest 211 ps). TopMetal1 capacitance is +2.2% with
+  the new pattern, and its resistance +12.4% (the fit on 26,832 um). Every
+  other layer is within 3.6%.
+- Scan flush, four-state reset check, spare check and antenna view probe pass
+  on the top.
+
+Not run in this session
+-----------------------
+
+- The clean-checkout release run, ``--release``, ``make handoff`` and
+  ``make handoff-check`` on the 1.2 changes.
+- Sign-off of the top, the strict deck on the top's final GDS and the pin-join
+  check on the top were still running when the session's work was committed,
+  and their results are not in this record.

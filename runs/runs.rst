@@ -209,3 +209,13 @@ this folder under the run's name.
      - 0
      - 0
      - 783,792 die; 318,380 cells
+   * - r12
+     - 5d536ae (development build, not a release run)
+     - yvec_top
+     - routed, views written; strict antenna deck on the routed top 0 markers
+     - +0.876
+     - 0
+     - +0.042 (flat, fast)
+     - 0
+     - 0
+     - 3,930,077 die
