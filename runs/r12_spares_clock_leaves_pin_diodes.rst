@@ -158,11 +158,40 @@ ECO:
 - Scan flush, four-state reset check, spare check and antenna view probe pass
   on the top.
 
+Top sign-off and final checks
+-----------------------------
+
+``signoff run signoff/yvec_top.toml -j 8`` (16:05 UTC) failed, with 27 items
+passed:
+
+::
+
+  FAIL  crossings    6 of 7 items passed
+          fail reset/rst_core_n#2: rst_core_n to eco_spare_g44_flop_a: stage 1 of 2 (eco_spare_g44_flop_a)
+          must feed one flip-flop of its own clock and nothing else, and feeds nothing, ...
+  FAIL  parasitics   0 of 3 items passed
+          fail slow_1p08V_125C: 1 of 13492 loaded nets have no or partial parasitics
+          (unrouted or open?): eco_spare_g56_tie2_lo
+  FAIL  levels       0 of 1 items passed (the engine's report says FAIL, on record only)
+  FAIL  record       12 of 17 items passed (the spares change area, power, wire length and endpoints)
+  SIGNOFF FAIL yvec_top (not signed off): 27 passed; failed: crossings, parasitics, levels, record
+
+- Crossings. The two spare flops of group g44 took their ``RESET_B`` from the
+  nearest register, which is a stage of a reset synchronizer, so they sit on
+  the raw ``rst_core_n`` and sign-off reads them as synchronizer stages that
+  feed nothing. The flow must pass over registers whose reset net comes from a
+  port without a synchronizer, as it already passes over tied and
+  macro-bound reset nets.
+- Parasitics. The same spare tie net that the flat-timing check reports is
+  only partly extracted.
+- Setup +0.876 ns and hold +0.059 ns in sign-off's figures line. Slack,
+  electrical, antenna, DRC, LVS and the other items passed.
+- The strict antenna deck on the top's final GDS passed (0 markers over 31
+  rules), and ``make pin-diode-layers`` passed on the top: 229 of 364 inputs
+  join at the pin layer and the other 135 are stated in the top's LEF.
+
 Not run in this session
 -----------------------
 
 - The clean-checkout release run, ``--release``, ``make handoff`` and
   ``make handoff-check`` on the 1.2 changes.
-- Sign-off of the top, the strict deck on the top's final GDS and the pin-join
-  check on the top were still running when the session's work was committed,
-  and their results are not in this record.
