@@ -29,3 +29,10 @@ set spare_group {
 # group to stand off its point (specification, ECO provision).
 array set spare_reach_um {yvec_engine 180 yvec_top 140}
 array set spare_pitch_um {yvec_engine 160 yvec_top 120}
+
+# Reset of each clock domain, as its ordinary registers take it: an input port or the reset
+# synchronizer whose output, after the test_mode bypass, clears them
+array set spare_reset_source {
+  yvec_engine {clk_core rst_core_n}
+  yvec_top {clk_core u_core_reset_sync clk_ring u_ring_reset_sync clk_ft u_ft_reset_sync}
+}

@@ -162,27 +162,129 @@ proc spare_feeds_macro {net} {
   return 0
 }
 
-# The register of the given clock net nearest to a point, other than a spare. Registers
-# without reset have RESET_B tied high and are passed over: repair_tie_fanout would give a
-# spare flop on such a net a tie cell of its own. So are registers that share their reset
-# net with an engine, because the spare loads lengthen the engine's reset path by a buffer
-# level or more.
-proc spare_nearest_register {clock_net x y} {
-  set best ""
-  set best_distance 0
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[spare_is_spare $inst] || [$inst findITerm RESET_B] == "NULL"} { continue }
-    set reset_net [[$inst findITerm RESET_B] getNet]
-    if {[spare_tied $reset_net] || [spare_feeds_macro $reset_net]} { continue }
-    lassign [$inst getLocation] ix iy
-    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
-    if {$best == "" || $distance < $best_distance} {
-      set best $inst
-      set best_distance $distance
+# RESETS
+# A spare flop takes the asynchronous reset of the ordinary registers of its clock domain.
+# The source is found by query: an input port, or the last stage of a reset synchronizer,
+# from which the search runs forward through the test_mode bypass to the first net whose
+# buffer tree reaches RESET_B of registers outside the synchronizer.
+proc spare_is_buffer {inst} {
+  set name [[$inst getMaster] getName]
+  return [expr {[string match sg13g2_buf_* $name] || [lsearch -exact $::cells_hold $name] >= 0}]
+}
+
+proc spare_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc spare_buffer_tree {root} {
+  set nets [list $root]
+  for {set index 0} {$index < [llength $nets]} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![spare_is_buffer $inst]} { continue }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} { lappend nets [$output getNet] }
+      }
     }
   }
-  if {$best == ""} { error "no register on [$clock_net getName] to take a reset from" }
+  return $nets
+}
+
+# Ordinary registers on a net: not spares, not stages of the source synchronizer
+proc spare_reset_loads {net source} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] != "RESET_B" || [spare_is_spare $inst]} { continue }
+    if {$source != "" && [string match "${source}.*" [$inst getName]]} { continue }
+    lappend loads $inst
+  }
+  return $loads
+}
+
+proc spare_reset_root {clock_port} {
+  set block [ord::get_db_block]
+  set level [$block getName]
+  if {![dict exists $::spare_reset_source($level) $clock_port]} {
+    error "no reset source planned for $clock_port at $level"
+  }
+  set source [dict get $::spare_reset_source($level) $clock_port]
+  set bterm [$block findBTerm $source]
+  if {$bterm != "NULL"} { return [$bterm getNet] }
+
+  # Last stage: the synchronizer register whose output reaches the D pin of no other stage.
+  # Scan paths and hold buffers may join the stages otherwise.
+  set stages {}
+  foreach inst [$block getInsts] {
+    if {[string match "${source}.*" [$inst getName]] && [[$inst getMaster] isSequential]} { lappend stages $inst }
+  }
+  set last {}
+  foreach inst $stages {
+    set feeds 0
+    foreach net [spare_buffer_tree [[$inst findITerm Q] getNet]] {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] == "D" && [lsearch -exact $stages [$iterm getInst]] >= 0} { set feeds 1 }
+      }
+    }
+    if {!$feeds} { lappend last $inst }
+  }
+  if {[llength $last] != 1} { error "reset synchronizer $source has [llength $last] last stages" }
+  set last [lindex $last 0]
+
+  set front [list [[$last findITerm Q] getNet]]
+  set seen $front
+  for {set depth 0} {$depth < 6 && [llength $front] > 0} {incr depth} {
+    set best ""
+    set best_count 0
+    foreach net $front {
+      set count 0
+      foreach tree_net [spare_buffer_tree $net] { incr count [llength [spare_reset_loads $tree_net $source]] }
+      if {$count > $best_count} { set best $net; set best_count $count }
+    }
+    if {$best != ""} { return $best }
+    set next {}
+    foreach net $front {
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} { continue }
+        foreach output [$inst getITerms] {
+          set out_net [$output getNet]
+          if {[$output isOutputSignal] && $out_net != "NULL" && [lsearch -exact $seen $out_net] < 0} {
+            lappend next $out_net
+            lappend seen $out_net
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  error "no reset net found after synchronizer $source"
+}
+
+# The copy of the domain's reset nearest to a point. Copies that also reach an engine are
+# passed over where others exist, because spare loads would lengthen the engine's reset path.
+proc spare_reset_net {clock_port x y} {
+  set root [spare_reset_root $clock_port]
+  set source [dict get $::spare_reset_source([[ord::get_db_block] getName]) $clock_port]
+  set best ""
+  set best_distance 0
+  set best_macro 1
+  foreach net [spare_buffer_tree $root] {
+    set macro [spare_feeds_macro $net]
+    foreach inst [spare_reset_loads $net $source] {
+      lassign [$inst getLocation] ix iy
+      set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+      if {$best == "" || $macro < $best_macro || ($macro == $best_macro && $distance < $best_distance)} {
+        set best $net
+        set best_distance $distance
+        set best_macro $macro
+      }
+    }
+  }
+  if {$best == ""} { error "no register on the reset of $clock_port ([$root getName])" }
   return $best
 }
 
@@ -237,7 +339,7 @@ proc insert_spares {clock_port excluded extra_groups} {
     incr number
     set group [format "%sg%02d" $::spare_prefix $number]
     set clock_net [[$block findBTerm $port] getNet]
-    set reset_net [[[spare_nearest_register $clock_net $x $y] findITerm RESET_B] getNet]
+    set reset_net [spare_reset_net $port $x $y]
     lappend clocks $port
 
     set cells {}
@@ -274,6 +376,9 @@ proc insert_spares {clock_port excluded extra_groups} {
     }
 
     # Inputs tied low, at most eight loads on each tie cell
+    # Loads are dealt out over the ties in turn, so that no cell has two inputs on one net.
+    # Where the router strung three inputs of one cell together over the cell, extraction
+    # split the net at the middle pin and left part of it without a path to the driver.
     set ties [lsearch -all -inline -glob [lmap inst $insts { $inst getName }] ${group}_tie*]
     set tie_nets {}
     foreach tie_name [lsort -dictionary $ties] {
@@ -292,7 +397,7 @@ proc insert_spares {clock_port excluded extra_groups} {
           CLK { $iterm connect $clock_net }
           RESET_B { $iterm connect $reset_net }
           default {
-            $iterm connect [lindex $tie_nets [expr {$load / $tie_limit}]]
+            $iterm connect [lindex $tie_nets [expr {$load % $tie_count}]]
             incr load
           }
         }
@@ -419,6 +524,7 @@ proc check_spares {} {
   set tie_master [lindex $::cells_tie_low 0]
   set faults {}
   set found [dict create]
+  set reset_trees [dict create]
   set cell_count 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -448,6 +554,7 @@ proc check_spares {} {
       set diode [expr {[lsearch -exact $::cells_antenna [$master getName]] >= 0}]
       if {$sequential && [$inst isDoNotTouch]} { lappend faults "[$inst getName] is dont_touch" }
       if {!$sequential && ![$inst isDoNotTouch]} { lappend faults "[$inst getName] is not dont_touch" }
+      set tie_nets {}
       foreach iterm [$inst getITerms] {
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         set net [$iterm getNet]
@@ -464,7 +571,14 @@ proc check_spares {} {
             if {$reached != $port} { lappend faults "$pin reaches port '$reached', not $port" }
           }
           RESET_B {
-            if {[spare_tied $net]} { lappend faults "$pin is on no reset net" }
+            if {![dict exists $reset_trees $port]} {
+              dict set reset_trees $port [spare_buffer_tree [spare_reset_root $port]]
+            }
+            if {[spare_tied $net]} {
+              lappend faults "$pin is on no reset net"
+            } elseif {[lsearch -exact [dict get $reset_trees $port] $net] < 0} {
+              lappend faults "$pin is on [$net getName], not on the reset of $port through buffers"
+            }
           }
           default {
             set driver ""
@@ -475,7 +589,10 @@ proc check_spares {} {
             }
             if {$driver == "" || ![string match ${group}_tie* [$driver getName]]} {
               lappend faults "$pin is not held by a tie cell of its group"
+            } elseif {[lsearch -exact $tie_nets $net] >= 0} {
+              lappend faults "$pin shares [$net getName] with another input of its cell"
             }
+            lappend tie_nets $net
           }
         }
       }
@@ -495,7 +612,8 @@ proc check_spares {} {
   }
 
   if {[llength $faults] > 0} {
-    puts [join [lrange $faults 0 29] "\n"]
+    set faults [concat [lsearch -all -inline -not -glob $faults "* shares *"] [lsearch -all -inline -glob $faults "* shares *"]]
+    puts [join [lrange $faults 0 199] "\n"]
     error "spare cells damaged: [llength $faults] faults"
   }
   puts "spare check: $groups groups complete, $cell_count cells"
