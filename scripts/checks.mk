@@ -68,6 +68,12 @@ antenna-view-probe:
 check-spares:
 	@$(if $(ECO_SPARES),ECO_SPARES=$(ECO_SPARES)) FINAL_ODB=$(BUILD)/$(LEVEL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# For the run record: the spare tie nets of a level whose extracted resistor network joins
+# every load to its tie, in each SPEF corner. Sign-off's parasitics item judges annotation.
+.PHONY: spare-ties
+spare-ties:
+	@BUILD=$(BUILD) python3 scripts/spare_tie_spef.py $(LEVEL)
+
 # The spread of clock arrivals over the top's own clk_core registers at the slow corner, against
 # the target that the specification derives under Clocks and resets.
 .PHONY: clock-skew
@@ -85,17 +91,24 @@ pin-diode-layers:
 	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_diode_layers.tcl
 
 # Every check on both levels, in turn, with a count at the end.
-CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=rtl" \
-  "reset-xcheck LEVEL=yvec_engine" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
-  "correlation LEVEL=yvec_engine" "correlation LEVEL=yvec_top" \
-  "antenna-strict LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
-  "check-spares LEVEL=yvec_engine" "check-spares LEVEL=yvec_top" "clock-skew" \
-  "pin-diode-layers LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_top"
+ENGINE_CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
+  "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_engine" \
+  "check-spares LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_engine"
+TOP_CHECK_GOALS := "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
+  "correlation LEVEL=yvec_top" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
+  "check-spares LEVEL=yvec_top" "clock-skew" "pin-diode-layers LEVEL=yvec_top"
+CHECK_GOALS := $(ENGINE_CHECK_GOALS) $(TOP_CHECK_GOALS)
 
-checks: $(CELL_MODELS)
+# The engine's checks need only the engine, so the sign-off script runs them while the top builds.
+.PHONY: checks-engine checks-top
+checks-engine: GOALS = $(ENGINE_CHECK_GOALS)
+checks-top: GOALS = $(TOP_CHECK_GOALS)
+checks: GOALS = $(CHECK_GOALS)
+
+checks checks-engine checks-top: $(CELL_MODELS)
 	@passed=0; failed=0; \
-	for goal in $(CHECK_GOALS); do \
+	for goal in $(GOALS); do \
 	  if $(MAKE) --no-print-directory $$goal; then passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
 	done; \
-	echo "checks: $$passed passed, $$failed failed"; \
+	echo "$@: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]

@@ -1,21 +1,33 @@
 #!/usr/bin/env bash
 # Builds both levels to GDS and signs them off, engine first, then runs the project's own checks.
+# The engine's sign-off and checks run beside the top's build, at half the threads.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads="${THREADS:-8}"
+side_threads=$(( threads > 1 ? threads / 2 : 1 ))
 status=0
+mkdir -p build/signoff
 
-# BUILD
+# ENGINE
 make engine_backend THREADS="$threads" || exit 1
-make top_backend THREADS="$threads" || exit 1
 
-# SIGN-OFF
-for level in yvec_engine yvec_top; do
-  signoff run "signoff/$level.toml" -j "$threads" --out "build/signoff/$level" ${SIGNOFF_FLAGS:-} || status=1
-done
+(
+  engine_status=0
+  signoff run signoff/yvec_engine.toml -j "$side_threads" --out build/signoff/yvec_engine ${SIGNOFF_FLAGS:-} || engine_status=1
+  make checks-engine CHECK_THREADS="$side_threads" || engine_status=1
+  exit $engine_status
+) > build/signoff/engine_side.log 2>&1 &
+engine_side=$!
 
-# OWN CHECKS
-make checks || status=1
+# TOP
+top_built=1
+make top_backend THREADS="$threads" || top_built=0
+wait $engine_side || status=1
+cat build/signoff/engine_side.log
+[ $top_built -eq 1 ] || exit 1
+
+signoff run signoff/yvec_top.toml -j "$threads" --out build/signoff/yvec_top ${SIGNOFF_FLAGS:-} || status=1
+make checks-top || status=1
 
 exit $status
