@@ -1074,9 +1074,39 @@ group, at most eight loads to a tie cell. Outputs are left open, and so are the
 diodes' pins. The gates and their tie cells are ``dont_touch``. The flip-flops
 are ordinary sinks of the clock tree and of the reset tree, balanced with the
 other registers, because every clock leaf already drives eight sinks and a flop
-whose clock pin was tied could not be clocked later by a metal change. The tree
+whose clock pin was tied could not be clocked later by a metal change.
+
+A spare flip-flop serves a fix of the logic around it, so it takes the
+asynchronous reset of the ordinary registers of its clock domain, on the
+nearest buffered copy of that reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Clock
+     - Reset of the spare flip-flops
+   * - engine
+     - ``clk_core``
+     - port ``rst_core_n``, already synchronized at the top
+   * - top
+     - ``clk_core``
+     - output of ``u_core_reset_sync`` after its ``test_mode`` bypass
+   * - top
+     - ``clk_ring``
+     - output of ``u_ring_reset_sync`` after its ``test_mode`` bypass
+   * - top
+     - ``clk_ft``
+     - output of ``u_ft_reset_sync`` after its ``test_mode`` bypass
+
+The flow finds the net by query from the port or from the last stage of the
+synchronizer, never from a neighbouring register, because the nearest register
+can be a synchronizer stage or a register on a reset that only some logic uses.
+The tie loads of a group are dealt out over its tie cells in turn, so that no
+spare cell has two inputs on one tie net. The tree
 builder stops on a ``dont_touch`` flop, so the flow finds the spare flops by
-name at the end of every stage and stops if one is missing. Spare flops stand
+name at the end of every stage and stops if one is missing, or if a flop's
+reset pin does not reach its domain's reset through buffers only. Spare flops stand
 outside the scan chains, and a flop that an ECO puts to use stays off them.
 Scan stitching and the scan flush check leave out every instance with the
 prefix and report the count.
@@ -1131,5 +1161,6 @@ RTL the testbench covers 100% of the lines and 99.0% of the branches of the
 top (the two test-mode arms of the reset bypasses are not reached) and 100%
 and 98.9% of the engine (run r02). Coverage runs in CI from freeze on. After
 freeze an RTL change needs a reason from a report, a review or a failing test.
-The die outline is not part of the locked limits yet, since the limits are
-kept outside the project.
+The die outline joined the locked limits at freeze. Each level's sign-off
+limits hold a die-area goal of 790,000 um2 for the engine and 3,950,000 um2 for
+the top (see `Die outline`_).

@@ -2,26 +2,40 @@
 source $::env(TECH_DIR)/cells.tcl
 source [file dirname [info script]]/../flow/spare_plan.tcl
 read_db $::env(ODB)
-set counts [dict create placed 0 logic 0 spares 0 spare_ties 0 buffers 0 delay_cells 0 diodes 0 ties 0]
-foreach inst [[ord::get_db_block] getInsts] {
-  set master [[$inst getMaster] getName]
-  if {[[$inst getMaster] isBlock] || $master in $cells_fill || $master in $cells_decap} { continue }
-  dict incr counts placed
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set kinds {placed logic spares spare_ties buffers delay_cells diodes ties}
+set counts [dict create]
+set areas [dict create]
+foreach kind $kinds {
+  dict set counts $kind 0
+  dict set areas $kind 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if {[$master isBlock] || $name in $cells_fill || $name in $cells_decap} { continue }
   set spare [string match "${spare_prefix}*" [$inst getName]]
-  if {$spare && $master in $cells_tie} {
-    dict incr counts spare_ties
+  if {$spare && $name in $cells_tie} {
+    set kind spare_ties
   } elseif {$spare} {
-    dict incr counts spares
-  } elseif {[string match sg13g2_dlygate* $master]} {
-    dict incr counts delay_cells
-  } elseif {[string match sg13g2_buf_* $master]} {
-    dict incr counts buffers
-  } elseif {$master in $cells_antenna} {
-    dict incr counts diodes
-  } elseif {$master in $cells_tie} {
-    dict incr counts ties
+    set kind spares
+  } elseif {[string match sg13g2_dlygate* $name]} {
+    set kind delay_cells
+  } elseif {[string match sg13g2_buf_* $name]} {
+    set kind buffers
+  } elseif {$name in $cells_antenna} {
+    set kind diodes
+  } elseif {$name in $cells_tie} {
+    set kind ties
   } else {
-    dict incr counts logic
+    set kind logic
+  }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  foreach counted [list placed $kind] {
+    dict incr counts $counted
+    dict set areas $counted [expr {[dict get $areas $counted] + $area}]
   }
 }
-dict for {kind count} $counts { puts [format "%-12s %6d" $kind $count] }
+puts [format "%-12s %6s %12s" kind cells area_um2]
+foreach kind $kinds { puts [format "%-12s %6d %12.1f" $kind [dict get $counts $kind] [dict get $areas $kind]] }

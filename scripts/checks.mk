@@ -68,6 +68,11 @@ antenna-view-probe:
 check-spares:
 	@$(if $(ECO_SPARES),ECO_SPARES=$(ECO_SPARES)) FINAL_ODB=$(BUILD)/$(LEVEL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
+# For the run record: placed cells of a level's final database by kind, in count and area.
+.PHONY: cell-counts
+cell-counts:
+	@TECH_DIR=$(TECH_DIR) ODB=$(BUILD)/$(LEVEL)/final.odb $(OPENROAD) scripts/cell_counts.tcl | sed -n '/^kind /,$$p'
+
 # For the run record: the spare tie nets of a level whose extracted resistor network joins
 # every load to its tie, in each SPEF corner. Sign-off's parasitics item judges annotation.
 .PHONY: spare-ties
