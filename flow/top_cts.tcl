@@ -50,33 +50,6 @@ global_connect
 detailed_placement
 puts "clock trunks built: $trunks"
 
-# CLOCK NET PROCS
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "INPUT"} { lappend loads $iterm }
-  }
-  return $loads
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
-  }
-  return NULL
-}
-
-proc parent_net {net} {
-  set driver [net_driver $net]
-  if {$driver == "NULL" || [[[$driver getInst] getMaster] getName] ni $::cells_clock_buffers} { return NULL }
-  return [[[$driver getInst] findITerm A] getNet]
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 # CLOCK TREES
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
 # sinks. The engines' clk_core pins are sinks with the insertion delay that their timing
@@ -93,6 +66,13 @@ clock_tree_synthesis -buf_list $cells_clock_buffers -root_buf sg13g2_buf_16 -tre
 # Where a gated group stands in a narrow strip, the builder skips the short middle levels and
 # one buffer drives 16 leaf buffers. Each extra group of 8 loads, taken in order along the
 # strip, moves to a copy of that buffer on the same input, so the branch keeps its depth.
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
 
 set copies 0
 foreach inst [$block getInsts] {
@@ -145,140 +125,90 @@ puts "clock buffers copied to keep a fanout of 8: $copies"
 # Chains hung below the branch driver clocked their registers two to four buffers late, and
 # release 1.1 lost 0.63 ns of setup slack to it on the path from last_grant[1] of the output
 # merge to the spare words.
-#
-# The chain replaces tree levels instead of adding to them. Its start and its number of
-# repeaters are chosen by the slow-corner clock arrival, with placement parasitics, at the
-# registers that it serves (for a clock gate, the registers below it), against the engines'
-# edge. Each branch net from the loads' net up is a candidate, with as many repeaters as its
-# distance needs and more while the registers would still come early. The branch net must
-# keep a fanout of 8, and a chain never passes a clock gate. In r12 the start was chosen by
-# counting cells, which puts a delay buffer, a tree level and a 250 um repeater at par: the
-# clock gate of g_landing[3], 182 um from its driver, got three repeaters, and its
-# registers came 0.17 ns after the next latest group.
-proc insertion_delay {lib_file kind} {
-  set handle [open $lib_file]
-  set text [read $handle]
-  close $handle
-  set start [string first "timing_type : ${kind}_clock_tree_path" $text]
-  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "$lib_file gives no $kind clock tree path"
-  }
-  return $value
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-proc register_pins {iterm} {
-  set inst [$iterm getInst]
-  if {[[$inst getMaster] getName] ni $::cells_clock_gates} { return [list $iterm] }
-  set pins {}
-  set pending [list [[$inst findITerm GCLK] getNet]]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net]
-    if {$net == "NULL"} { continue }
-    foreach load [input_loads $net] {
-      set master [[[$load getInst] getMaster] getName]
-      if {$master in $::cells_clock_buffers} {
-        lappend pending [[[$load getInst] findITerm X] getNet]
-      } elseif {$master in $::cells_clock_gates} {
-        lappend pending [[[$load getInst] findITerm GCLK] getNet]
-      } elseif {[[$load getMTerm] getName] == "CLK"} {
-        lappend pins $load
-      }
-    }
+# The far loads' chain replaces tree levels instead of adding to them. It starts on the
+# branch net from which the chain's repeaters bring the loads to the same number of cells
+# as the other registers of their branch, so they keep the builder's balance. The branch net
+# must keep a fanout of 8, and a chain never passes a clock gate. Where no branch net
+# qualifies, the chain starts on the highest one found and the loads come late.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
   }
-  return $pins
+  return NULL
 }
 
-proc mean_arrival {iterms {estimate 1}} {
-  if {$estimate} { estimate_parasitics -placement }
-  set sum 0.0
-  foreach iterm $iterms {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-  }
-  return [expr {$sum / [llength $iterms]}]
+proc parent_net {net} {
+  set driver [net_driver $net]
+  if {$driver == "NULL" || [[[$driver getInst] getMaster] getName] ni $::cells_clock_buffers} { return NULL }
+  return [[[$driver getInst] findITerm A] getNet]
 }
 
-proc build_chain {branch count loads x y} {
-  lassign [pin_centre [net_driver $branch]] start_x start_y
-  set cells {}
-  set feed $branch
-  for {set step 1} {$step <= $count} {incr step} {
-    incr ::repeaters
-    set repeater [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_repeater_$::repeaters]
-    set repeater_net [odb::dbNet_create $::block clknet_repeater_$::repeaters]
-    $repeater_net setSigType CLOCK
-    [$repeater findITerm A] connect $feed
-    [$repeater findITerm X] connect $repeater_net
-    $repeater setLocation [expr {round($start_x + ($x - $start_x) * double($step) / $count)}] \
-      [expr {round($start_y + ($y - $start_y) * double($step) / $count)}]
-    $repeater setPlacementStatus PLACED
-    lappend cells [list $repeater $repeater_net]
-    set feed $repeater_net
-  }
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $feed
+proc cells_above {net} {
+  set cells 0
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [net_driver $net]
+    if {$driver == "NULL"} { break }
+    set inst [$driver getInst]
+    set input [$inst findITerm [expr {[[$inst getMaster] getName] in $::cells_clock_gates ? "CLK" : "A"}]]
+    if {$input == "NULL" || [$input getNet] == "NULL"} { break }
+    incr cells
+    set net [$input getNet]
   }
   return $cells
 }
 
-proc remove_chain {cells loads net} {
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  foreach cell [lreverse $cells] {
-    lassign $cell repeater repeater_net
-    odb::dbInst_destroy $repeater
-    odb::dbNet_destroy $repeater_net
-    incr ::repeaters -1
-  }
-}
-
-# Starts and counts as {error branch count arrival}, the closest to the target first. Each
-# branch net is judged from its driver's arrival, with 0.1 ns per repeater and 0.1 ps per um
-# of chain, and the two best are built in turn and timed.
-proc chain_trials {net loads registers x y target} {
-  estimate_parasitics -placement
-  set offset [expr {[mean_arrival $registers 0] - [mean_arrival $loads 0]}]
-  set guesses {}
-  for {set branch $net} {$branch != "NULL"} {set branch [parent_net $branch]} {
-    if {[llength [$branch getBTerms]] > 0} { break }
-    if {[string match *_port_buffer [[[net_driver $branch] getInst] getName]]} { break }
-    if {$branch != $net && [llength [input_loads $branch]] >= 8} { continue }
-    set driver [net_driver $branch]
-    lassign [pin_centre $driver] driver_x driver_y
-    set length [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / double($::tech_dbu)}]
-    set count [expr {max(1, int(ceil($length * $::tech_dbu / $::repeater_step)))}]
-    set start [expr {[get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise] + $offset}]
-    set guess [expr {$start + $count * (0.1 + 0.0001 * $length / $count)}]
-    set first $guess
-    while {$guess < $target - 0.06 && $count < 8} {
-      incr count
-      set guess [expr {$start + $count * (0.1 + 0.0001 * $length / $count)}]
+# The most common number of cells above the registers below a net, leaving out the far loads.
+# A net without other registers below it takes the count from its parent.
+proc sink_depth {net skip} {
+  set counts {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [input_loads $current] {
+      if {$iterm in $skip} { continue }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {$master in $::cells_clock_buffers || $master in $::cells_clock_gates} {
+        set output [[$iterm getInst] findITerm [expr {$master in $::cells_clock_gates ? "GCLK" : "X"}]]
+        if {[$output getNet] != "NULL"} { lappend pending [$output getNet] }
+      } elseif {[[$iterm getMTerm] getName] == "CLK"} {
+        dict incr counts [cells_above $current]
+      }
     }
-    lappend guesses [list [expr {abs($guess - $target)}] $branch $count $guess]
-    if {$first < $target} { break }
   }
-  if {$guesses == {}} { error "no branch above [$net getName] can take a repeater chain" }
-  set trials {}
-  foreach guess [lrange [lsort -real -index 0 $guesses] 0 1] {
-    lassign $guess error branch count
-    set cells [build_chain $branch $count $loads $x $y]
-    set arrival [mean_arrival $registers]
-    remove_chain $cells $loads $net
-    lappend trials [list [expr {abs($arrival - $target)}] $branch $count $arrival]
+  if {[dict size $counts] == 0} {
+    set parent [parent_net $net]
+    if {$parent == "NULL"} { return [cells_above $net] }
+    return [sink_depth $parent $skip]
   }
-  return [lsort -real -index 0 $trials]
+  return [lindex [lsort -integer -decreasing -stride 2 -index 1 $counts] 0]
 }
 
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-set engine_pins [get_pins {u_engine0/clk_core u_engine1/clk_core u_engine2/clk_core u_engine3/clk_core}]
-estimate_parasitics -placement
-set engine_edge [expr {[tcl::mathop::+ {*}[lmap pin $engine_pins {get_property $pin arrival_max_rise}]] / 4.0 \
-  + [insertion_delay $::env(ENGINE_LIB_SLOW) max]}]
-puts [format "engine edge for the repeater chains: %.3f ns" $engine_edge]
+# A clock gate's registers stand below it, and the gate's clock pin is balanced for them.
+proc cells_below {iterm above} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ni $::cells_clock_gates} { return 0 }
+  return [expr {[sink_depth [[$inst findITerm GCLK] getNet] {}] - $above}]
+}
+
+proc chain_start {net depth x y} {
+  set found {}
+  for {set branch $net} {$branch != "NULL"} {set branch [parent_net $branch]} {
+    lassign [pin_centre [net_driver $branch]] driver_x driver_y
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set count [expr {$depth - [cells_above $branch]}]
+    set needed [expr {max(1, int(ceil($length / $::repeater_step)))}]
+    if {$branch != $net && [llength [input_loads $branch]] >= 8} { continue }
+    set found [list $branch [expr {max($count, $needed)}] $length]
+    if {$count >= $needed} { break }
+  }
+  if {$found == {}} { error "no branch above [$net getName] can take a repeater chain" }
+  return $found
+}
 
 set far_reach [expr {150 * $tech_dbu}]
 set repeater_step [expr {250.0 * $tech_dbu}]
@@ -286,7 +216,10 @@ set repeaters 0
 set long_nets {}
 foreach net [$block getNets] {
   if {[$net getSigType] != "CLOCK"} { continue }
-  set driver [net_driver $net]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} { set driver $iterm }
+  }
   if {$driver == "NULL"} { continue }
   lassign [pin_centre $driver] driver_x driver_y
   set far {}
@@ -294,7 +227,7 @@ foreach net [$block getNets] {
     if {[[$iterm getMTerm] getName] != "CLK"} { continue }
     lassign [pin_centre $iterm] x y
     if {abs($x - $driver_x) + abs($y - $driver_y) > $far_reach} {
-      lappend far [list $iterm $x $y [expr {[[[$iterm getInst] getMaster] getName] in $cells_clock_gates}]]
+      lappend far [list $iterm $x $y [cells_below $iterm [cells_above $net]]]
     }
   }
   if {[llength $far] == 0} { continue }
@@ -303,11 +236,11 @@ foreach net [$block getNets] {
   # a chain of its own. Clock gates and registers go in separate groups.
   set groups {}
   foreach load $far {
-    lassign $load iterm x y gate
+    lassign $load iterm x y below
     set placed 0
     for {set index 0} {$index < [llength $groups]} {incr index} {
-      lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y seed_gate
-      if {$gate == $seed_gate && abs($x - $seed_x) + abs($y - $seed_y) <= $far_reach} {
+      lassign [lindex [lindex $groups $index] 0] seed seed_x seed_y seed_below
+      if {$below == $seed_below && abs($x - $seed_x) + abs($y - $seed_y) <= $far_reach} {
         lset groups $index [concat [lindex $groups $index] [list $load]]
         set placed 1
         break
@@ -318,25 +251,42 @@ foreach net [$block getNets] {
   foreach group $groups {
     set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-    set loads [lmap load $group {lindex $load 0}]
-    set registers [concat {*}[lmap iterm $loads {register_pins $iterm}]]
-    set trials [chain_trials $net $loads $registers $centre_x $centre_y $engine_edge]
-    lassign [lindex $trials 0] error branch count arrival
-    build_chain $branch $count $loads $centre_x $centre_y
+    set depth [expr {[sink_depth $net [lmap load $far {lindex $load 0}]] - [lindex $group 0 3]}]
+    lassign [chain_start $net $depth $centre_x $centre_y] branch count length
     lassign [pin_centre [net_driver $branch]] start_x start_y
-    lappend long_nets [format "%s (%d loads, %.0f um, %d repeaters from %s, registers at %.3f ns)" \
-      [$net getName] [llength $group] [expr {(abs($centre_x - $start_x) + abs($centre_y - $start_y)) / $tech_dbu}] \
-      $count [$branch getName] $arrival]
-    puts "  [lindex $long_nets end]"
+    set feed $branch
+    for {set step 1} {$step <= $count} {incr step} {
+      incr repeaters
+      set repeater [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clkbuf_repeater_$repeaters]
+      set repeater_net [odb::dbNet_create $block clknet_repeater_$repeaters]
+      $repeater_net setSigType CLOCK
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm X] connect $repeater_net
+      set x [expr {round($start_x + ($centre_x - $start_x) * double($step) / $count)}]
+      set y [expr {round($start_y + ($centre_y - $start_y) * double($step) / $count)}]
+      $repeater setLocation $x $y
+      $repeater setPlacementStatus PLACED
+      set feed $repeater_net
+    }
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    lappend long_nets [format "%s (%d loads, %.0f um, %d repeaters from %s, registers %d cells deep, neighbours %d)" \
+      [$net getName] [llength $group] [expr {$length / $tech_dbu}] $count [$branch getName] \
+      [expr {[cells_above $feed] + [lindex $group 0 3]}] [expr {$depth + [lindex $group 0 3]}]]
   }
 }
 puts "load groups given repeaters: [llength $long_nets]"
+foreach line $long_nets { puts "  $line" }
 global_connect
 clear_channels
 detailed_placement
 
 # Port budgets count from the registers' mean clock arrival, so the constraints are read
-# again once the tree is final.
+# again once the tree exists.
+set ::clock_tree_built 1
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 report_clock_skew -setup -digits 3 > $level_dir/reports/cts_skew.rpt
@@ -345,6 +295,16 @@ report_clock_skew -hold -digits 3 >> $level_dir/reports/cts_skew.rpt
 # ENGINE ALIGNMENT
 # An engine's registers see the arrival at its clk_core pin plus the insertion delay of its
 # own tree, which its timing model gives as the clock tree path of that pin.
+proc insertion_delay {lib_file kind} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "$lib_file gives no $kind clock tree path"
+  }
+  return $value
+}
 set file [open $level_dir/reports/cts_latency.rpt w]
 puts $file [format "%-6s %-10s %-10s %-10s %-10s %s" corner registers pin insertion engine difference]
 foreach {corner lib kind edge} [list slow $::env(ENGINE_LIB_SLOW) max arrival_max_rise fast $::env(ENGINE_LIB_FAST) min arrival_min_rise] {
