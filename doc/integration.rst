@@ -474,25 +474,33 @@ two ``sg13g2_sdfrbpq_1`` and two ``sg13g2_antennanp``, with four
 
    * - Level
      - Groups
-     - Spare cells (ties)
+     - Spare cells and ties
+     - Spare area against logic
      - Reach
      - Farthest cell from a group
    * - ``yvec_engine``
      - 38 (36 on the grid, 2 at ``u_issue`` and ``u_finish``)
-     - 570 (152)
+     - 570 and 152, against 15,236 logic cells (4.7%)
+     - 10,342 um2 against 267,174 um2 (3.9%)
      - 180 um
-     - see the release record
+     - 161.9 um
    * - ``yvec_top``
      - 62 (60 on the grid, 2 at ``u_ring_node`` and ``u_output_merge``)
-     - 930 (248)
+     - 930 and 248, against 5,113 logic cells (23.0%)
+     - 16,874 um2 against 5,113AREA um2 (10.8%)
      - 140 um
-     - see the release record
+     - 121.1 um
+
+The counts are those of run r13 (``make cell-counts`` and ``make check-spares``
+on each level's ``final.odb``).
 
 A metal-only ECO may change metal and via layers only. It may disconnect a spare
 gate's inputs from their tie cells, wire its inputs and output, and use the
 spare diodes for antenna repair of its new wiring. The spare flip-flops are
-already clocked and reset by the trees, so an ECO wires only their data input
-and output, and a flip-flop put to use stays off the scan chains. No cell may be
+already clocked by the trees and reset by their domain's synchronized reset
+(``rst_core_n`` in the engine, the output of ``u_core_reset_sync``,
+``u_ring_reset_sync`` or ``u_ft_reset_sync`` at the top), so an ECO wires only
+their data input and output, and a flip-flop put to use stays off the scan chains. No cell may be
 added, moved or removed. The floorplan check (``scripts/check_floorplan.tcl``)
 lists the spares that an ECO uses, and every other spare must stay tied and
 open.

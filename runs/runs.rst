@@ -219,3 +219,33 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die
+   * - r13
+     - fe9a89a (development build, not a release run)
+     - yvec_engine
+     - sign-off: all but ``record`` (spares changed cell area, power and wire length)
+     - +0.773
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 783,792 die; 318,665 cells
+   * - r13
+     - 614b89b (development build)
+     - yvec_top
+     - sign-off: clocks (port skew 0.551 ns), levels, record fail; clock spread 0.792 ns
+     - +0.878
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 3,930,077 die
+   * - r13
+     - 9f9fd79 (development build)
+     - yvec_top
+     - sign-off: all but ``levels`` and ``record``; flat timing passes; clock spread 0.706 ns
+     - +0.852
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 3,930,077 die; 277,886 cells
