@@ -328,6 +328,36 @@ The spread of clock arrivals over the top's own ``clk_core`` registers at the
 slow corner is held to 0.35 ns, measured after extraction by
 ``scripts/clock_skew.tcl`` (``make clock-skew``).
 
+Two rules keep the branches of ``clk_core`` together:
+
+- The spare flip-flops stand on the spare grid over the whole height of the
+  spine, and the ungated registers stand in its middle. On one register tree
+  the spares stretched that tree over the die and made its latest leaves late
+  (its own spread was 0.53 ns at the tree stage of run r13). The flow moves
+  their clock pins to a net of their own behind one ``sg13g2_buf_8`` beside the
+  trunk buffer (``clk_core_spare_buffer``), so the tree builder gives them a
+  tree of their own.
+- The tree builder balances its branches (the register tree, the spares' tree
+  and the tree below each clock gate) by chains of delay buffers ahead of them,
+  but it counts the gated trees coarsely: at the tree stage the branches'
+  arrivals lay 0.5 ns apart while none spread by more than 0.21 ns in itself.
+  After the tree, ``flow/branch_align.tcl`` brings each branch's middle
+  arrival (halfway between its earliest and latest register at the slow
+  corner) to the engines' edge. A branch that comes late loses a delay buffer
+  above it where some branch below is late by at least that buffer's delay and
+  no engine pin is below; a branch that comes early by more than 0.06 ns gains
+  an ``sg13g2_buf_16`` ahead of it. The engines' own clock paths are not
+  changed.
+
+A tight spread costs hold buffers at the inputs. The input ports' budgets
+count from the register nearest the mean arrival, and the 5% derates count
+against a capture at that arrival. The input registers of ``g_entry[0]`` and
+``g_entry[1]``, which take ``s_axis_tdata`` through one buffer, arrived before
+the mean at the fast corner when the tree was left as built, and arrive with
+it now. Hold repair, whose margin is 0.1 ns, then puts a delay cell ahead of
+each of their 262 data pins: ``g_entry[0].data[24]``, for one, had 0.008 ns of
+hold slack before it.
+
 - Setup does not set the target. The worst path of r11 had 1.46 ns of slack
   before its skew, and the tree stage keeps 0.6 ns of setup margin for the
   drift to global route, so about 0.86 ns of skew would still pass.
@@ -1074,7 +1104,9 @@ group, at most eight loads to a tie cell. Outputs are left open, and so are the
 diodes' pins. The gates and their tie cells are ``dont_touch``. The flip-flops
 are ordinary sinks of the clock tree and of the reset tree, balanced with the
 other registers, because every clock leaf already drives eight sinks and a flop
-whose clock pin was tied could not be clocked later by a metal change.
+whose clock pin was tied could not be clocked later by a metal change. At the
+top, the ``clk_core`` spare flip-flops hang on a tree of their own, which is
+balanced with the rest (see Top clock tree).
 
 A spare flip-flop serves a fix of the logic around it, so it takes the
 asynchronous reset of the ordinary registers of its clock domain, on the

@@ -16,7 +16,7 @@ top_scan: $(TOP_DIR)/05_scan.odb
 # CLOCK TREES
 
 $(TOP_DIR)/stamps/cts.sha: $(TOP_DIR)/05_scan.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_cts.tcl flow/top_procs.tcl $(TOP_DIR)/05_scan.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_cts.tcl flow/branch_align.tcl flow/top_procs.tcl $(TOP_DIR)/05_scan.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/06_cts.odb: $(TOP_DIR)/stamps/cts.sha

@@ -50,6 +50,33 @@ global_connect
 detailed_placement
 puts "clock trunks built: $trunks"
 
+# SPARE FLOP TREE
+# The spare flops stand on the spare grid over the whole spine, while the ungated registers
+# stand in its middle. On the register tree they stretch it over the die's height and make
+# its latest leaves late. They move to a net of their own behind one buffer beside the root,
+# so the tree builder gives them a tree of their own and balances its latency with the rest.
+set spare_root [$block findNet clk_core_root]
+if {$spare_root == "NULL"} { error "no clk_core_root net" }
+set spare_net [odb::dbNet_create $block clk_core_spares]
+$spare_net setSigType CLOCK
+set spare_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clk_core_spare_buffer]
+[$spare_buffer findITerm A] connect $spare_root
+[$spare_buffer findITerm X] connect $spare_net
+set moved 0
+foreach iterm [$spare_root getITerms] {
+  set inst [$iterm getInst]
+  if {![string match eco_spare_g*_flop_* [$inst getName]] || [[$iterm getMTerm] getName] != "CLK"} { continue }
+  $iterm disconnect
+  $iterm connect $spare_net
+  incr moved
+}
+set trunk_box [[$block findInst clk_core_trunk_buffer] getBBox]
+$spare_buffer setLocation [$trunk_box xMin] [expr {[$trunk_box yMax] + round(2 * $tech_dbu)}]
+$spare_buffer setPlacementStatus PLACED
+global_connect
+detailed_placement
+puts "spare flops on their own clk_core tree: $moved"
+
 # CLOCK TREES
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters take at most 8
 # sinks. The engines' clk_core pins are sinks with the insertion delay that their timing
@@ -305,6 +332,9 @@ proc insertion_delay {lib_file kind} {
   }
   return $value
 }
+source $::env(FLOW_DIR)/branch_align.tcl
+read_sdc $::env(SDC)
+estimate_parasitics -placement
 set file [open $level_dir/reports/cts_latency.rpt w]
 puts $file [format "%-6s %-10s %-10s %-10s %-10s %s" corner registers pin insertion engine difference]
 foreach {corner lib kind edge} [list slow $::env(ENGINE_LIB_SLOW) max arrival_max_rise fast $::env(ENGINE_LIB_FAST) min arrival_min_rise] {
