@@ -1,30 +1,30 @@
 name,figure,value
 yvec_engine,bench_latency_cycles,45
 yvec_engine,bench_vector_interval_cycles,32.25
-yvec_engine,cell_area_um2,308441
+yvec_engine,cell_area_um2,318665
 yvec_engine,core_area_um2,762592
 yvec_engine,die_area_um2,783792
 yvec_engine,excepted_endpoints,0
 yvec_engine,exceptions,2
-yvec_engine,hold_slack_ns,0.056459
+yvec_engine,hold_slack_ns,0.063813
 yvec_engine,period_ns,7.5
-yvec_engine,power_mw,24.1935
-yvec_engine,setup_slack_ns,0.780025
+yvec_engine,power_mw,24.8918
+yvec_engine,setup_slack_ns,0.772798
 yvec_engine,synth_cells,16069
-yvec_engine,timed_endpoints,14290
-yvec_engine,wire_length_um,818868
+yvec_engine,timed_endpoints,14442
+yvec_engine,wire_length_um,836134
 yvec_top,bench_latency_cycles,45
 yvec_top,bench_vector_interval_cycles,32.25
-yvec_top,cell_area_um2,265104
+yvec_top,cell_area_um2,283052
 yvec_top,core_area_um2,3.93008e+06
 yvec_top,die_area_um2,3.93008e+06
-yvec_top,excepted_endpoints,1894
+yvec_top,excepted_endpoints,2142
 yvec_top,exceptions,16
-yvec_top,hold_slack_ns,0.080775
+yvec_top,hold_slack_ns,0.076275
 yvec_top,max_delays_ns,7.5
 yvec_top,period_ns,7.5
-yvec_top,power_mw,112.187
-yvec_top,setup_slack_ns,0.831911
+yvec_top,power_mw,117.609
+yvec_top,setup_slack_ns,0.992281
 yvec_top,synth_cells,5442
-yvec_top,timed_endpoints,11541
-yvec_top,wire_length_um,1.7383e+06
+yvec_top,timed_endpoints,11789
+yvec_top,wire_length_um,1.79154e+06
