@@ -487,17 +487,19 @@ two ``sg13g2_sdfrbpq_1`` and two ``sg13g2_antennanp``, with four
    * - ``yvec_top``
      - 62 (60 on the grid, 2 at ``u_ring_node`` and ``u_output_merge``)
      - 930 and 248, against 5,113 logic cells (23.0%)
-     - 16,874 um2 against 5,113AREA um2 (10.8%)
+     - 16,874 um2 against 156,354 um2 (10.8%)
      - 140 um
-     - 121.1 um
+     - 120.7 um (268 cells of the port buffer strips left out)
 
-The counts are those of run r13 (``make cell-counts`` and ``make check-spares``
+The counts are those of the release run r15 (``make cell-counts`` and ``make check-spares``
 on each level's ``final.odb``).
 
 A metal-only ECO may change metal and via layers only. It may disconnect a spare
 gate's inputs from their tie cells, wire its inputs and output, and use the
 spare diodes for antenna repair of its new wiring. The spare flip-flops are
-already clocked by the trees and reset by their domain's synchronized reset
+already clocked by the trees (at the top, the ``clk_core`` spare flip-flops by
+a tree of their own below ``clk_core_spare_buffer``, balanced with the other
+registers) and reset by their domain's synchronized reset
 (``rst_core_n`` in the engine, the output of ``u_core_reset_sync``,
 ``u_ring_reset_sync`` or ``u_ft_reset_sync`` at the top), so an ECO wires only
 their data input and output, and a flip-flop put to use stays off the scan chains. No cell may be

@@ -249,3 +249,53 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 277,886 cells
+   * - r14
+     - 7e3a4b5 (clean-checkout release run, stopped at hand-off)
+     - yvec_engine
+     - sign-off and ``--release`` pass; hand-off started at the wrong thread count and stopped
+     - +0.773
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 783,792 die; 318,665 cells
+   * - r14
+     - 7e3a4b5 (clean-checkout release run, stopped at hand-off)
+     - yvec_top
+     - sign-off and ``--release`` pass; clock spread 0.706 ns
+     - +0.852
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 3,930,077 die; 277,886 cells
+   * - r15 dev
+     - ed4c00c (development build from the top's tree stage)
+     - yvec_top
+     - clock spread 0.348 ns; checks-top 8 of 9 (correlation)
+     - +0.992
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,930,077 die; 283,052 cells
+   * - r15
+     - ed4c00c (clean-checkout release run, release 1.2)
+     - yvec_engine
+     - sign-off and ``--release`` pass; checks 7 of 8 (correlation)
+     - +0.773
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 783,792 die; 318,665 cells
+   * - r15
+     - ed4c00c (clean-checkout release run, release 1.2)
+     - yvec_top
+     - sign-off and ``--release`` pass; handoff-check passes; clock spread 0.348 ns; checks 8 of 9 (correlation)
+     - +0.992
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,930,077 die; 283,052 cells
