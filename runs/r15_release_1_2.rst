@@ -1,5 +1,5 @@
 r14 and r15: release 1.2, the top's clock spread, and the clean-checkout release runs
-====================================================================================
+=====================================================================================
 
 Two uninterrupted release runs were started from clean checkouts, each with an
 empty build folder (a fresh folder under /var/cache) and an empty HOME:
@@ -42,7 +42,7 @@ is part of every stage's stamp, so make began to build the engine again at
 ``THREADS``, as r15 did.
 
 The top's clock spread, third attempt (development build)
---------------------------------------------------------
+---------------------------------------------------------
 
 r13 found the limiting cause in the register tree ``clk_core_root_regs``: it
 held the 125 ungated registers in the middle of the spine and the 122
