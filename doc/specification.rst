@@ -333,7 +333,7 @@ Two rules keep the branches of ``clk_core`` together:
 - The spare flip-flops stand on the spare grid over the whole height of the
   spine, and the ungated registers stand in its middle. On one register tree
   the spares stretched that tree over the die and made its latest leaves late
-  (its own spread was 0.53 ns at the tree stage of run r13). The flow moves
+  (its own spread was 0.54 ns at the tree stage of run r13). The flow moves
   their clock pins to a net of their own behind one ``sg13g2_buf_8`` beside the
   trunk buffer (``clk_core_spare_buffer``), so the tree builder gives them a
   tree of their own.
