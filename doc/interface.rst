@@ -240,11 +240,56 @@ is line ``j`` if ``j < v`` and line ``j + 1`` otherwise. ``t[v][k][j]`` is the
 The result is::
 
    acc = x[n][v] * 2^11 + sum over k = 0..3, j = 0..6 of t[v][k][j] * x[n-k][d(v,j)]
-   y[n][v] = saturate16( floor((acc + 2^10) / 2^11) )
+   r   = floor((acc + 2^10) / 2^11)
+   y[n][v] = saturate16( r - 1 )   if acc mod 2^11 = 2^10 and r is odd
+   y[n][v] = saturate16( r )       otherwise
 
-where ``saturate16`` clips to ``-32768 .. 32767``. The sum is exact (33 bits are
-enough). When no set is live, every tap reads as zero and ``y[n][v]`` equals
-``x[n][v]``.
+where ``mod`` gives a remainder in ``0 .. 2^11 - 1`` and ``saturate16`` clips to
+``-32768 .. 32767``. The sum is exact (33 bits are enough). When no set is live,
+every tap reads as zero and ``y[n][v]`` equals ``x[n][v]``.
+
+``acc / 2^11`` is rounded to the nearest integer before saturation. A tie, whose
+fraction is exactly one half (``acc mod 2^11 = 2^10``), rounds to the even
+neighbour (round half to even, or convergent rounding), so ties carry no bias.
+Up to release 1.2 every tie rounded up, to ``r``. The two differ only at a tie
+whose upper neighbour ``r`` is odd, and then by one LSB:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``acc / 2^11``
+     - ``y``, release 1.3
+     - ``y``, release 1.2
+   * - +0.5
+     - 0
+     - 1
+   * - +1.5
+     - 2
+     - 2
+   * - -0.5
+     - 0
+     - 0
+   * - -1.5
+     - -2
+     - -1
+   * - +32766.5
+     - 32766
+     - 32767
+   * - +32767.5
+     - 32767 (saturated from 32768)
+     - 32767 (saturated)
+   * - +32768.5
+     - 32767 (saturated from 32768)
+     - 32767 (saturated)
+   * - -32767.5
+     - -32768
+     - -32767
+   * - -32768.5
+     - -32768
+     - -32768
+   * - -32769.5
+     - -32768 (saturated from -32770)
+     - -32768 (saturated)
 
 Tap memory and tap sets
 -----------------------

@@ -39,8 +39,13 @@ def disturber_line(victim, index):
 
 
 def finish(acc):
-    # Round half up, then floor-shift: Python's >> floors negative numbers.
-    return saturate16((acc + (1 << (FRACTION_BITS - 1))) >> FRACTION_BITS)
+    # Round half up, then floor-shift: Python's >> floors negative numbers. A tie (fraction
+    # exactly one half) goes to the even neighbour, so the upper one loses bit 0.
+    half = 1 << (FRACTION_BITS - 1)
+    rounded = (acc + half) >> FRACTION_BITS
+    if acc & ((1 << FRACTION_BITS) - 1) == half:
+        rounded &= ~1
+    return saturate16(rounded)
 
 
 def precode(history, taps):
@@ -301,9 +306,14 @@ def unpack_lanes(word, count=LINES, bits=16):
 
 
 def self_check():
-    # rounding ties go up, saturation both ways
-    assert finish(1024) == 1 and finish(-1024) == 0 and finish(-1025) == -1 and finish(3072) == 2
-    assert finish(32767 << 11) == 32767 and finish((32767 << 11) + 1024) == 32767
+    # rounding ties go to the even neighbour, saturation both ways
+    assert finish(1024) == 0 and finish(-1024) == 0 and finish(3072) == 2 and finish(-3072) == -2
+    assert finish(1025) == 1 and finish(1023) == 0 and finish(-1025) == -1 and finish(-1023) == 0
+    assert finish((32766 << 11) + 1024) == 32766 and finish((32767 << 11) + 1024) == 32767
+    assert finish((32768 << 11) + 1024) == 32767
+    assert finish((-32767 << 11) - 1024) == -32768 and finish((-32768 << 11) - 1024) == -32768
+    assert finish((-32769 << 11) - 1024) == -32768
+    assert finish(32767 << 11) == 32767 and finish(-32768 << 11) == -32768
     assert finish(40000 << 11) == 32767 and finish(-40000 << 11) == -32768
 
     # full scale taps and samples stay within 33 bits

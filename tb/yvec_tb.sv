@@ -185,6 +185,17 @@ module yvec_tb;
   int saturated_low = 0;
   int rounding_ties = 0;
   longint output_edge [BANDS][$];
+
+  // rounding ties by case: the exact values are twice the unrounded result
+  localparam int TIE_VALUES = 10;
+  localparam int TIE_CASES = 15;
+  string tie_name [TIE_CASES] = '{"+0.5", "-0.5", "+1.5", "-1.5", "+32766.5", "+32767.5", "+32768.5", "-32767.5",
+                                  "-32768.5", "-32769.5", "positive with an odd upper neighbour",
+                                  "positive with an even upper neighbour", "negative with an odd upper neighbour",
+                                  "negative with an even upper neighbour", "beside a saturated result"};
+  longint tie_value [TIE_VALUES] = '{1, -1, 3, -3, 65533, 65535, 65537, -65535, -65537, -65539};
+  int tie_seen [TIE_CASES] = '{default: 0};
+  int tie_in_traffic [BANDS][LINES] = '{default: '{default: 0}};
   bit record_outputs = 0;
 
   // golden cases
@@ -209,7 +220,8 @@ module yvec_tb;
 
   // ARITHMETIC
   function automatic logic [127:0] precode(logic [511:0] history, int band, int tap_set, longint accepted_ps,
-                                           output bit known, output int high, output int low, output int ties);
+                                           output bit known, output int high, output int low, output int ties,
+                                           output longint accs [LINES]);
     logic [127:0] result;
     longint acc;
     longint rounded;
@@ -230,10 +242,11 @@ module yvec_tb;
               acc += longint'(tap_value[band][tap_set][victim][lag][index]) * longint'(value);
             end
           end
-      rounded = (acc + 1024) >>> 11;
+      rounded = round_even(acc);
       if (rounded > 32767) high++;
       if (rounded < -32768) low++;
       if ((acc & 2047) == 1024) ties++;
+      accs[victim] = acc;
       result[16*victim+:16] = finish(acc);
     end
     return result;
@@ -326,6 +339,7 @@ module yvec_tb;
     int high;
     int low;
     int ties;
+    longint accs [LINES];
     int from;
     string tried;
     tried = "";
@@ -347,13 +361,14 @@ module yvec_tb;
           candidate.live = candidate.pending;
           candidate.pending = NONE;
         end
-        expected = precode(item.history, band, candidate.live, item.accepted_ps, known, high, low, ties);
+        expected = precode(item.history, band, candidate.live, item.accepted_ps, known, high, low, ties, accs);
         add_unique(every, candidate);
         if (known && expected == result) begin
           if (next.size() == 0) begin
             saturated_high += high;
             saturated_low += low;
             rounding_ties += ties;
+            note_ties(band, accs);
           end
           add_unique(next, candidate);
         end else if (tried.len() < 600) begin
@@ -533,6 +548,7 @@ module yvec_tb;
   localparam int DATA_SPARSE = 2;
   localparam int DATA_TIES = 3;
   localparam int DATA_ZERO = 4;
+  localparam int DATA_HALVES = 5;
   int traffic_mode = TRAFFIC_OFF;
   bit [3:0] traffic_bands = 4'hf;
   int symbol_length = 8;
@@ -585,12 +601,84 @@ module yvec_tb;
     beats.push_back(beat);
   endfunction
 
+  // DIRECTED TIES
+  // Under a TAPS_HALVES set each victim has a single tap of 1 (2^-11), at lag 0 on its partner line (victim ^ 1),
+  // so its result is own + partner / 2048. Each case is an own sample and a partner sample. A directed vector puts a
+  // case on each pair of lines, with the own sample on the even line or on the odd one, and the band shifts the cases.
+  localparam int HALF_CASES = 32;
+  localparam int HALF_VECTORS = 2 * HALF_CASES / 4;
+  int half_case [HALF_CASES][2] = '{
+    '{0, 1024}, '{0, -1024}, '{1, 1024}, '{-1, -1024},
+    '{0, 3072}, '{-2, 1024}, '{100, 1024}, '{101, 1024},
+    '{-100, -1024}, '{-101, -1024}, '{32766, 1024}, '{32767, 1024},
+    '{32767, 3072}, '{-32767, -1024}, '{-32768, -1024}, '{-32768, -3072},
+    '{32767, 2047}, '{-32768, -2047}, '{32766, -1024}, '{-32767, 1024},
+    // next to a tie: the fraction bits of the total hold a single one and the upper neighbour is odd
+    '{4, 1025}, '{4, 1026}, '{4, 1028}, '{4, 1032}, '{4, 1040}, '{4, 1056}, '{4, 1088}, '{4, 1152},
+    '{4, 1280}, '{4, 1536}, '{4, 2048}, '{-4, 1025}};
+  int half_next [BANDS] = '{default: 0};
+
+  // Directed vector NUMBER of a band. It reads no random number and changes nothing: Verilator 5.046 was seen to run
+  // a function of a 128-bit result with side effects in a branch not taken.
+  function automatic logic [127:0] half_vector(int band, int number);
+    logic [127:0] data;
+    int group;
+    int own;
+    int pick;
+    data = 0;
+    group = number % (HALF_VECTORS / 2);
+    own = number / (HALF_VECTORS / 2);
+    for (int pair = 0; pair < LINES / 2; pair++) begin
+      pick = (4 * group + pair + band) % HALF_CASES;
+      data[32*pair+16*own+:16] = 16'(half_case[pick][0]);
+      data[32*pair+16*(1-own)+:16] = 16'(half_case[pick][1]);
+    end
+    return data;
+  endfunction
+
+  function automatic bit halves_sent();
+    for (int band = 0; band < BANDS; band++)
+      if (half_next[band] < 2 * HALF_VECTORS) return 0;
+    return 1;
+  endfunction
+
+  // The ties of a checked result vector, by case, and by band and victim while traffic runs.
+  function automatic void note_ties(int band, longint accs [LINES]);
+    longint upper;
+    longint rounded;
+    bit tie_in_range;
+    bit saturated;
+    tie_in_range = 0;
+    saturated = 0;
+    for (int victim = 0; victim < LINES; victim++) begin
+      rounded = round_even(accs[victim]);
+      if (rounded > 32767 || rounded < -32768) saturated = 1;
+      if ((accs[victim] & 2047) != 1024) continue;
+      if (rounded <= 32767 && rounded >= -32768) tie_in_range = 1;
+      upper = (accs[victim] + 1024) >>> 11;
+      for (int index = 0; index < TIE_VALUES; index++)
+        if ((accs[victim] >>> 10) == tie_value[index]) tie_seen[index]++;
+      tie_seen[TIE_VALUES + (accs[victim] < 0 ? 2 : 0) + (upper[0] ? 0 : 1)]++;
+      if (traffic_mode != TRAFFIC_OFF) tie_in_traffic[band][victim]++;
+    end
+    if (tie_in_range && saturated) tie_seen[TIE_CASES - 1]++;
+  endfunction
+
   function automatic void generate_beat(longint ready_at);
     int band;
+    int number;
+    int kind;
+    logic [127:0] data;
     band = traffic_band;
     for (int step = 0; step < BANDS && !traffic_bands[band]; step++) band = (band + 1) % BANDS;
     traffic_band = (band + 1) % BANDS;
-    push_beat(band, symbol_position[band] == 0, make_samples(data_kind[band]), ready_at);
+    // on DATA_HALVES, directed vectors alternate with random ones
+    kind = data_kind[band];
+    number = half_next[band];
+    if (kind == DATA_HALVES) half_next[band]++;
+    if (kind == DATA_HALVES && number % 2 == 0 && number / 2 < HALF_VECTORS) data = half_vector(band, number / 2);
+    else data = make_samples(kind == DATA_HALVES ? DATA_RANDOM : kind);
+    push_beat(band, symbol_position[band] == 0, data, ready_at);
     symbol_position[band] = (symbol_position[band] + 1) % symbol_length;
   endfunction
 
@@ -1336,11 +1424,13 @@ module yvec_tb;
   localparam int TAPS_MAX = 1;
   localparam int TAPS_EXTREMES = 2;
   localparam int TAPS_TIES = 3;
+  localparam int TAPS_HALVES = 4;
 
-  function automatic int random_tap(int kind, int victim, int lag);
+  function automatic int random_tap(int kind, int victim, int lag, int index = 0);
     int extremes [5] = '{-2048, 2047, -1, 1, 0};
     case (kind)
       TAPS_MAX: return 2047;
+      TAPS_HALVES: return lag == 0 && disturber_line(victim, index) == (victim ^ 1) ? 1 : 0;
       TAPS_EXTREMES: return $urandom_range(3) == 0 ? int'($urandom_range(4095)) - 2048 : extremes[$urandom_range(4)];
       TAPS_TIES: begin
         if (victim < 2) return lag == 0 ? 1 : 0;
@@ -1355,7 +1445,8 @@ module yvec_tb;
     for (int victim = 0; victim < LINES; victim++)
       for (int lag = 0; lag < LAGS; lag++)
         for (int index = 0; index < DISTURBERS; index++)
-          requests.push_back(make_request(OP_TAP_WRITE, band, tap_set, victim, lag, index, random_tap(kind, victim, lag)));
+          requests.push_back(make_request(OP_TAP_WRITE, band, tap_set, victim, lag, index,
+                                          random_tap(kind, victim, lag, index)));
   endtask
 
   // Only the taps of one disturber line are loaded, so the data must carry samples on that line alone.
@@ -1367,7 +1458,7 @@ module yvec_tb;
         if (victim != line) begin
           if (count < 28 - skip_last)
             requests.push_back(make_request(OP_TAP_WRITE, band, tap_set, victim, lag, disturber_index(victim, line),
-                                            random_tap(kind, victim, lag)));
+                                            random_tap(kind, victim, lag, disturber_index(victim, line))));
           count++;
         end
   endtask
@@ -2146,6 +2237,7 @@ module yvec_tb;
     load_set(0, 1, TAPS_MAX, 0);
     load_set(1, 2, TAPS_EXTREMES, 0);
     load_sparse(2, 3, 2, TAPS_TIES, 0, 0);
+    for (int band = 0; band < BANDS; band++) load_set(band, 4 + band, TAPS_HALVES, 0);
     requests.push_back(make_request(OP_SWITCH, 0, 1));
     requests.push_back(make_request(OP_SWITCH, 1, 2));
     requests.push_back(make_request(OP_SWITCH, 2, 3));
@@ -2167,9 +2259,28 @@ module yvec_tb;
     wait_core(40 * 34);
     stop_traffic();
     drain();
+
+    // directed ties amid random vectors on every band, each band on its TAPS_HALVES set from its next symbol
+    for (int band = 0; band < BANDS; band++) requests.push_back(make_request(OP_SWITCH, band, 4 + band));
+    run_requests();
+    symbol_position = '{default: 0};
+    data_kind = '{default: DATA_HALVES};
+    start_traffic(TRAFFIC_PACED);
+    while (!halves_sent()) @(negedge clk_core);
+    wait_core(4 * 34);
+    stop_traffic();
+    drain();
     $display("NOTE %0d results saturated high, %0d low, %0d rounding ties", saturated_high, saturated_low, rounding_ties);
     `EXPECT(G_SCENARIO, saturated_high > 0 && saturated_low > 0 && rounding_ties > 0,
             "saturation both ways and rounding ties were not all exercised")
+    for (int index = 0; index < TIE_CASES; index++) begin
+      $display("NOTE rounding ties %s: %0d", tie_name[index], tie_seen[index]);
+      `EXPECT(G_SCENARIO, tie_seen[index] > 0, $sformatf("no checked rounding tie %s", tie_name[index]))
+    end
+    for (int band = 0; band < BANDS; band++)
+      for (int victim = 0; victim < LINES; victim++)
+        `EXPECT(G_SCENARIO, tie_in_traffic[band][victim] > 0,
+                $sformatf("no checked rounding tie in traffic on band %0d victim %0d", band, victim))
   endtask
 
   // HEAD-OF-LINE BLOCKING
@@ -2397,10 +2508,10 @@ module yvec_tb;
     checks_on = 1;
   end
 
-  // The longest run takes about 0.8 ms of simulated time.
+  // The longest runs take about 1.2 ms of simulated time.
   initial begin
     #1;
-    #((test_name == "workload" ? 2_500 : 1_500) * 1000.0);
+    #((test_name == "workload" || test_name == "saturate" ? 2_500 : 1_500) * 1000.0);
     fail(G_SCENARIO, "watchdog: the run did not end in time");
     finish_run();
   end

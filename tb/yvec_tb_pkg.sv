@@ -164,9 +164,17 @@ package yvec_tb_pkg;
     return int'($signed(vector[16*lane+:16]));
   endfunction
 
-  function automatic logic [15:0] finish(longint acc);
+  // Round to nearest, a tie (fraction exactly one half) to the even neighbour.
+  function automatic longint round_even(longint acc);
     longint rounded;
     rounded = (acc + 1024) >>> 11;
+    if ((acc & 2047) == 1024) rounded &= ~longint'(1);
+    return rounded;
+  endfunction
+
+  function automatic logic [15:0] finish(longint acc);
+    longint rounded;
+    rounded = round_even(acc);
     if (rounded > 32767) return 16'h7fff;
     if (rounded < -32768) return 16'h8000;
     return 16'(rounded);

@@ -17,6 +17,7 @@ module yvec_accumulate (
 
   logic signed [32:0] total;
   logic signed [32:0] base;
+  logic               tie;
 
   // Own sample times 2^11 plus the rounding constant 2^10.
   assign base = first_word ? {{6{own[15]}}, own, 1'b1, 10'd0} : total;
@@ -37,7 +38,9 @@ module yvec_accumulate (
     end
   end
 
-  // The seed already holds the rounding constant, so the shift gives the rounded value.
-  assign scaled = total[32:11];
+  // The seed already holds the rounding constant, so the shift rounds half up. A tie leaves
+  // the fraction bits zero, and its result goes to the even neighbour: bit 0 is cleared.
+  assign tie = (total[10:0] == 11'd0);
+  assign scaled = {total[32:12], total[11] & ~tie};
 
 endmodule
