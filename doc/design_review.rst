@@ -4,7 +4,9 @@ Yeoville-VEC design review
 The plan was reviewed against the requirements before design work started, by
 working concrete cases through it and recomputing its budgets. Only faults shown
 with a failing case were recorded. A second review of the fixed plan added S1 to
-S5, and the review of the spare-cell plan of release 1.2 added E1 to E5. Each
+S5, the review of the spare-cell plan of release 1.2 added E1 to E5, and the
+review of the release 1.3 plan (rounding half to even as a metal-only change)
+added F1 to F5. Each
 finding led to a change of the plan, and no requirement was eased. A later
 change of the architecture gets the same review and adds its rows here.
 
@@ -213,6 +215,56 @@ Findings
        of the routed net layers holds that each input pin's diode joins the
        pin at or below the pin's lowest layer.
      - ``make pin-diode-layers`` at both levels
+   * - F1
+     - The gate lacked the range condition. At +32767.5 the total's bits 10:0
+       are zero and the shifted total is 32768, out of range, and its old bit
+       0 gives 32767. Clearing bit 0 on the tie alone gives 32766. Synthesis
+       keeps no in-range net by name.
+     - high
+     - The tie gates only the in-range data input of the bit-0 saturation,
+       at the finish logic's load of ``total[11]``, so the range select stays
+       as it is. The patch finds that load by tracing the cone of each load
+       of ``total[11]`` to the eight ``field[0]`` D pins.
+     - ``test=saturate`` cases +32767.5 and +32768.5, in the bench at both
+       levels and in gate simulation of the changed layout; ``equiv`` against
+       the new RTL
+   * - F2
+     - A two-input spare gate could not drive a long new net. ``nor2_1`` and
+       ``a21oi_1`` reach 0.6 ns at about 44 fF, and 180 um of Metal3 is
+       52 fF.
+     - medium
+     - Every new net is budgeted against 0.6 ns with its loads and routed
+       length, and the one net between the two groups is driven by a group's
+       ``buf_4``. The eight ``field[0]`` D pins keep their own buffers, since
+       the change gates the finish logic's input.
+     - Transition of each new net in the change's record (the ECO stage stops
+       above 0.6 ns); sign-off's ``electrical`` check
+   * - F3
+     - The top would have been signed off against the release 1.2 engine RTL,
+       or its synthesis stamp would have rebuilt the base top.
+     - high
+     - The RTL holds the new function. The layout stages read the release 1.2
+       file kept under ``eco/base`` in its place, and both levels' sign-off
+       reads the new RTL.
+     - Top bench and ``levels`` in the release run; base GDS checksums and
+       figures against r15
+   * - F4
+     - Incremental routing moves neighbouring wires and clock trunks, which
+       would break the frozen layers and shift clock arrivals.
+     - medium
+     - Every net that the change does not touch is held as special wiring in
+       a scratch copy, only the touched nets are routed, and their wiring is
+       spliced back. Nets that lose a pin keep their wiring but for the cut
+       branch.
+     - ``frozen`` figures ``nets_rerouted`` and ``cells_moved`` and its layer
+       list, in the release run
+   * - F5
+     - The spare and pin-diode checks read only the base database, so the
+       changed engine would never be checked.
+     - low
+     - The project's database checks read the changed engine, and the spare
+       check lists the spares that the change uses.
+     - ``make check-spares LEVEL=yvec_engine`` on the changed engine
 
 Found sound
 -----------

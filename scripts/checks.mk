@@ -7,6 +7,14 @@ CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 CHECK_THREADS ?= 2
 
+# The checks read the released levels: the changed engine (eco/) and the top as it stands
+# with it. The base levels can be named instead, e.g. ENGINE_RELEASE_DIR=build/yvec_engine.
+ENGINE_RELEASE_DIR ?= $(BUILD)/yvec_engine_eco
+TOP_RELEASE_DIR ?= $(BUILD)/yvec_top_eco
+level_dir = $(if $(filter yvec_engine,$(1)),$(ENGINE_RELEASE_DIR),$(if $(filter yvec_top,$(1)),$(TOP_RELEASE_DIR),$(error LEVEL must be yvec_engine or yvec_top)))
+RELEASE_PATHS = NETLIST=$(call level_dir,$(LEVEL))/final.v LISTING=$(call level_dir,$(LEVEL))/reports/scan_chains.txt \
+  ENGINE_NETLIST=$(ENGINE_RELEASE_DIR)/final.v ENGINE_LISTING=$(ENGINE_RELEASE_DIR)/reports/scan_chains.txt
+
 .PHONY: scan-flush reset-xcheck flat-timing correlation sram-access antenna-strict checks
 
 # Yosys leaves out the clock gates and writes the latches as combinational processes, so both
@@ -16,16 +24,21 @@ $(CELL_MODELS): $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 	yosys -q -p "read_liberty -ignore_miss_func $<; delete sg13g2_dlh* sg13g2_dll*; write_verilog -noattr $@"
 
 scan-flush: $(CELL_MODELS)
-	@BUILD=$(BUILD) THREADS=$(CHECK_THREADS) CELL_MODELS=$(CELL_MODELS) python3 scripts/scan_flush.py $(LEVEL)
+	@$(RELEASE_PATHS) BUILD=$(BUILD) THREADS=$(CHECK_THREADS) CELL_MODELS=$(CELL_MODELS) python3 scripts/scan_flush.py $(LEVEL)
 
 reset-xcheck: $(CELL_MODELS)
-	@BUILD=$(BUILD) LEVEL=$(or $(LEVEL),rtl) CELL_MODELS=$(CELL_MODELS) scripts/reset_xcheck.sh
+	@ENGINE_NETLIST=$(ENGINE_RELEASE_DIR)/final.v NETLIST=$(TOP_RELEASE_DIR)/final.v \
+	  BUILD=$(BUILD) LEVEL=$(or $(LEVEL),rtl) CELL_MODELS=$(CELL_MODELS) scripts/reset_xcheck.sh
 
 flat-timing:
-	@BUILD=$(BUILD) scripts/flat_timing.sh
+	@TOP_NETLIST=$(TOP_RELEASE_DIR)/final.v ENGINE_NETLIST=$(ENGINE_RELEASE_DIR)/final.v \
+	  TOP_SPEF=$(TOP_RELEASE_DIR)/final_CORNER.spef ENGINE_SPEF=$(ENGINE_RELEASE_DIR)/final_CORNER.spef \
+	  BUILD=$(BUILD) scripts/flat_timing.sh
 
+# The global-route checkpoint is the base level's: the change adds no global routing.
 correlation:
-	@BUILD=$(BUILD) python3 scripts/correlation.py $(LEVEL)
+	@FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb NOMINAL_SPEF=$(call level_dir,$(LEVEL))/final_typ.spef \
+	  SLOW_SPEF=$(call level_dir,$(LEVEL))/final_slow.spef BUILD=$(BUILD) python3 scripts/correlation.py $(LEVEL)
 
 # The worst setup paths at the slow corner and hold paths at the fast one, in func mode and
 # timed as sign-off times them, for a run record.
@@ -52,53 +65,53 @@ sram-access:
 
 # The kit's antenna deck with a diode counted only where its own net has one, on a level's GDS.
 antenna-strict:
-	@WORK=$(CHECKS_DIR)/antenna-$(LEVEL) scripts/antenna_strict.sh $(LEVEL)
+	@GDS=$(call level_dir,$(LEVEL))/final.gds WORK=$(CHECKS_DIR)/antenna-$(LEVEL) scripts/antenna_strict.sh $(LEVEL)
 
 # The top's routing checked against the engine's LEF view as written and against a copy whose
 # input pins have lost their diffusion. Only the second may show antenna nets.
 .PHONY: antenna-view-probe
 antenna-view-probe:
 	@BUILD=$(BUILD) TECH_DIR=$(TECH_DIR) THREADS=$(CHECK_THREADS) WORK=$(CHECKS_DIR)/antenna-view \
-	  ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef TOP_DEF=$(TOP_DIR)/final.def scripts/antenna_view_probe.sh
+	  ENGINE_LEF=$(ENGINE_RELEASE_DIR)/yvec_engine.lef TOP_DEF=$(TOP_RELEASE_DIR)/final.def scripts/antenna_view_probe.sh
 
 # The spare groups of a level's final database against the plan (the floorplan check, which
 # skips only the utilization target on a routed database). ECO_SPARES names a file that lists
 # the spares that a change under eco/ uses.
 .PHONY: check-spares
 check-spares:
-	@$(if $(ECO_SPARES),ECO_SPARES=$(ECO_SPARES)) FINAL_ODB=$(BUILD)/$(LEVEL)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@$(if $(ECO_SPARES),ECO_SPARES=$(ECO_SPARES)) FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb $(OPENROAD) scripts/check_floorplan.tcl
 
 # For the run record: placed cells of a level's final database by kind, in count and area.
 .PHONY: cell-counts
 cell-counts:
-	@TECH_DIR=$(TECH_DIR) ODB=$(BUILD)/$(LEVEL)/final.odb $(OPENROAD) scripts/cell_counts.tcl | sed -n '/^kind /,$$p'
+	@TECH_DIR=$(TECH_DIR) ODB=$(call level_dir,$(LEVEL))/final.odb $(OPENROAD) scripts/cell_counts.tcl | sed -n '/^kind /,$$p'
 
 # For the run record: the spare tie nets of a level whose extracted resistor network joins
 # every load to its tie, in each SPEF corner. Sign-off's parasitics item judges annotation.
 .PHONY: spare-ties
 spare-ties:
-	@BUILD=$(BUILD) python3 scripts/spare_tie_spef.py $(LEVEL)
+	@BUILD=$(BUILD) LEVEL_DIR=$(call level_dir,$(LEVEL)) python3 scripts/spare_tie_spef.py $(LEVEL)
 
 # The spread of clock arrivals over the top's own clk_core registers at the slow corner, against
 # the target that the specification derives under Clocks and resets.
 .PHONY: clock-skew
 clock-skew:
 	@mkdir -p $(CHECKS_DIR)
-	@TECH_DIR=$(TECH_DIR) ODB=$(TOP_DIR)/final.odb PARASITICS=$(TOP_DIR)/final_slow.spef \
-	  ENGINE_LIB=$(ENGINE_DIR)/yvec_engine_slow.lib SDC=constraints/yvec_top_func.sdc SKEW_TARGET_NS=0.35 \
+	@TECH_DIR=$(TECH_DIR) ODB=$(TOP_RELEASE_DIR)/final.odb PARASITICS=$(TOP_RELEASE_DIR)/final_slow.spef \
+	  ENGINE_LIB=$(ENGINE_RELEASE_DIR)/yvec_engine_slow.lib SDC=constraints/yvec_top_func.sdc SKEW_TARGET_NS=0.35 \
 	  OUT=$(CHECKS_DIR)/clock_skew.txt openroad -no_init -no_splash -exit -threads 1 scripts/clock_skew.tcl
 
 # Each input pin's diode must join the pin at or below the pin's lowest layer, or the level's
 # LEF must state the diffusion from the layer where it joins.
 .PHONY: pin-diode-layers
 pin-diode-layers:
-	@ODB=$(BUILD)/$(LEVEL)/final.odb LEF=$(BUILD)/$(LEVEL)/$(LEVEL).lef \
+	@ODB=$(call level_dir,$(LEVEL))/final.odb LEF=$(call level_dir,$(LEVEL))/$(LEVEL).lef \
 	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_diode_layers.tcl
 
 # Every check on both levels, in turn, with a count at the end.
 ENGINE_CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_engine" \
-  "check-spares LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_engine"
+  "check-spares LEVEL=yvec_engine ECO_SPARES=$(ENGINE_RELEASE_DIR)/used_spares.txt" "pin-diode-layers LEVEL=yvec_engine"
 TOP_CHECK_GOALS := "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
   "correlation LEVEL=yvec_top" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
   "check-spares LEVEL=yvec_top" "clock-skew" "pin-diode-layers LEVEL=yvec_top"

@@ -27,7 +27,7 @@ echo $? > "$logs/views.rc"
 engine_placed=build/yvec_engine/04_place.odb
 (signoff run signoff/yvec_engine.toml --early "$engine_placed" --out build/ci/engine-early \
   > "$logs/engine-early.log" 2>&1; echo $? > "$logs/engine-early.rc") &
-(signoff run signoff/yvec_top.toml --early build/yvec_top/synth.v --out build/ci/top-early \
+(signoff run signoff/yvec_top.toml --early build/yvec_top/synth.v -D engine=build/yvec_engine --out build/ci/top-early \
   > "$logs/top-early.log" 2>&1; echo $? > "$logs/top-early.rc") &
 (LEVEL=yvec_engine NETLIST=build/yvec_engine/synth.v sta -no_init -no_splash -exit scripts/reset_paths.tcl \
   > "$logs/reset-paths.log" 2>&1 && \

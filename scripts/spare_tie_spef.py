@@ -75,7 +75,7 @@ def main():
     if len(sys.argv) != 2:
         fail("usage: spare_tie_spef.py LEVEL")
     level = sys.argv[1]
-    level_dir = Path(os.environ.get("BUILD", "build")) / level
+    level_dir = Path(os.environ.get("LEVEL_DIR", Path(os.environ.get("BUILD", "build")) / level))
     for corner in ("slow", "typ", "fast"):
         path = level_dir / f"final_{corner}.spef"
         if not path.is_file():

@@ -1,10 +1,18 @@
 include = "signoff/yvec_engine.limits.toml"
 design = "designs/yvec_engine.json"
 
+# Release 1.3 is the release 1.2 engine changed by metal and via layers only (eco/): the
+# synthesis is that of the new RTL, which equiv compares the changed layout with.
 [files]
-synth = "build/yvec_engine/synth.v"
-odb = "build/yvec_engine/final.odb"
-gds = "build/yvec_engine/final.gds"
+synth = "build/yvec_engine_eco/synth.v"
+odb = "build/yvec_engine_eco/final.odb"
+gds = "build/yvec_engine_eco/final.gds"
+
+[frozen]
+start = "build/yvec_engine/final.odb"
+keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
+reason = "the rounding change reconnects placed spare cells, and only the wiring of the touched nets is new, on the layers listed"
 
 [[mode]]
 name = "func"

@@ -4,16 +4,29 @@ design = "designs/yvec_top.json"
 # reads all of it.
 patience = 4
 
+# Release 1.3 keeps the release 1.2 top whole: its database is the base's, copied, and its GDS
+# merges the changed engine, whose views it is timed with.
 [files]
 synth = "build/yvec_top/synth.v"
-odb = "build/yvec_top/final.odb"
-gds = "build/yvec_top/final.gds"
+odb = "build/yvec_top_eco/final.odb"
+gds = "build/yvec_top_eco/final.gds"
+
+[frozen]
+start = "build/yvec_top/final.odb"
+keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = []
+reason = "the rounding change is inside the engine, and the top's own layout stays that of release 1.2"
+
+# The engine's views are the changed engine's. CI's early run takes the placed base engine's
+# with -D engine=build/yvec_engine.
+[vars]
+engine = "build/yvec_engine_eco"
 
 [[macro]]
 name = "yvec_engine"
-lef = "build/yvec_engine/yvec_engine.lef"
-gds = "build/yvec_engine/final.gds"
-lib = { slow = "build/yvec_engine/yvec_engine_slow.lib", typical = "build/yvec_engine/yvec_engine_typ.lib", fast = "build/yvec_engine/yvec_engine_fast.lib" }
+lef = "$engine/yvec_engine.lef"
+gds = "$engine/final.gds"
+lib = { slow = "$engine/yvec_engine_slow.lib", typical = "$engine/yvec_engine_typ.lib", fast = "$engine/yvec_engine_fast.lib" }
 
 [[mode]]
 name = "func"
