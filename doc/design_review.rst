@@ -255,7 +255,7 @@ Findings
      - Every net that the change does not touch is held as special wiring in
        a scratch copy, only the touched nets are routed, and their wiring is
        spliced back. Nets that lose a pin keep their wiring but for the cut
-       branch.
+       branch. The ``total`` bits, which gain pins, are routed again whole.
      - ``frozen`` figures ``nets_rerouted`` and ``cells_moved`` and its layer
        list, in the release run
    * - F5

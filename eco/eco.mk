@@ -81,7 +81,16 @@ $(ECO_DIR)/final.png: $(ECO_DIR)/stamps/image_final.sha
 	@$(RUN) image_final $(ECO_DIR) $@ -- \
 	  $(PYTHON_EXE) flow/engine_image_final.py $(ECO_DIR)/final.gds $@
 
-eco_image: $(ECO_DIR)/final.png
+# The change alone: the touched nets' wiring by layer over the base wiring, and the used spares.
+$(ECO_DIR)/stamps/image_change.sha: $(ECO_DIR)/final.gds FORCE
+	@$(STAMP) $@ eco/image.py $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/touched_nets.txt $(ECO_DIR)/used_spares.txt
+
+$(ECO_DIR)/change.png: $(ECO_DIR)/stamps/image_change.sha
+	@$(RUN) image_eco $(ECO_DIR) $@ -- \
+	  $(PYTHON_EXE) eco/image.py $(ECO_DIR)/final.gds $(ECO_DIR)/final.def $(ECO_DIR)/touched_nets.txt \
+	  $(ECO_DIR)/used_spares.txt $@
+
+eco_image: $(ECO_DIR)/final.png $(ECO_DIR)/change.png
 
 eco_engine_backend: eco_synth eco_gds eco_views eco_image
 
@@ -127,12 +136,6 @@ $(TOP_ECO_DIR)/reports/views.txt: $(TOP_ECO_DIR)/stamps/views.sha
 $(filter-out %.lef,$(TOP_ECO_VIEWS)): $(TOP_ECO_DIR)/reports/views.txt
 $(TOP_ECO_DIR)/yvec_top.lef: $(TOP_ECO_DIR)/reports/views.txt
 
-$(TOP_ECO_DIR)/stamps/final_image.sha: $(TOP_DIR)/final.png FORCE
-	@$(STAMP) $@ $(TOP_DIR)/final.png
-
-$(TOP_ECO_DIR)/final.png: $(TOP_ECO_DIR)/stamps/final_image.sha
-	@cp $(TOP_DIR)/final.png $@
-
-eco_top: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/reports/views.txt $(TOP_ECO_DIR)/final.png
+eco_top: $(TOP_ECO_DIR)/final.gds $(TOP_ECO_DIR)/reports/views.txt
 
 eco_backend: eco_engine_backend eco_top

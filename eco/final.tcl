@@ -5,6 +5,8 @@ read_def $::env(ECO_DIR)/spliced.def
 set block [ord::get_db_block]
 set out $::env(ECO_DIR)
 source $out/restore.tcl
+# DEF holds no routing layer range, which the base's route stage set.
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 foreach name $dont_touch_insts { [$block findInst $name] setDoNotTouch 1 }
 foreach name $dont_touch_nets { [$block findNet $name] setDoNotTouch 1 }
 
@@ -49,7 +51,7 @@ if {$count > 0} {
   set keepouts [open $out/keepouts.txt a]
   set blocked [open $out/blocked_spares.txt a]
   foreach {match type sources fx1 fy1 fx2 fy2 layer} $faults {
-    set names [lmap source $sources { regsub {^net:} $source {} }]
+    set names [lmap source [split [string trim $sources] " "] { regsub {^net:} $source {} }]
     if {![llength [lmap name $names { expr {$name in $touched ? $name : [continue]} }]]} {
       error "a fault outside the touched nets: $type $sources"
     }
@@ -146,6 +148,29 @@ foreach corner {slow typ fast} {
   read_spef -corner $corner $out/final_$corner.spef
 }
 write_sdc -no_timestamp $out/final.sdc
+
+# OPENS
+# The rule check does not see an open, so no net may be partly annotated and no touched net's
+# driver may be left out. Open spare outputs and unused SRAM outputs are unannotated drivers
+# in the base too.
+report_parasitic_annotation -report_unannotated > $out/reports/annotation.txt
+set handle [open $out/reports/annotation.txt]
+set annotation [read $handle]
+close $handle
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
+    ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "annotation.txt: no count of unannotated drivers"
+}
+set missing {}
+foreach name $touched {
+  foreach iterm [[$block findNet $name] getITerms] {
+    if {![$iterm isOutputSignal]} { continue }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {[string first "\n $pin\n" $annotation] >= 0} { lappend missing $name }
+  }
+}
+puts "parasitics: $unannotated unannotated drivers, $partial partly annotated, touched nets left out: [llength $missing]"
+if {$partial > 0 || [llength $missing]} { error "nets without complete parasitics: [join $missing {, }], see reports/annotation.txt" }
 
 set report $out/reports/final_timing.rpt
 set file [open $report w]

@@ -194,8 +194,8 @@ set a_bits [lsort -integer [lmap entry [lrange $ranked 6 end] { lindex $entry 0 
 puts "group A bits: $a_bits, group B bits: $b_bits"
 
 # CONNECTIONS
-# Nets that gain or lose a pin lose their wires and are routed again. Spare cells and their
-# tie nets are dont_touch, which odb enforces on every connection change.
+# Spare cells and their tie nets are dont_touch, which odb enforces on every connection
+# change, so the flags are cleared for the change and set again after it.
 set touched [dict create]
 set patch {}
 set dont_touch_insts {}
@@ -212,8 +212,8 @@ proc touch {net} {
 }
 
 # A net that loses a pin keeps its wiring but for the branches that served only that pin,
-# which eco/trim.py cuts in the DEF. A net that only gains pins keeps all its wiring, and the
-# router adds the branches.
+# which eco/trim.py cuts in the DEF. A net that gains pins is routed again whole, since the
+# router does not add a branch to a net that already has wiring: it leaves the new pin open.
 set released [dict create]
 proc metal1_rects {iterm} {
   set rects {}
@@ -361,19 +361,6 @@ if {[info exists ::env(BLOCKED_SPARES)] && [file exists $::env(BLOCKED_SPARES)]}
   puts "spares passed over after an earlier round: [join $blocked_spares {, }]"
 }
 
-if {[info exists ::env(ACCESS_SURVEY)]} {
-  foreach entry $groups {
-    lassign $entry group point cells
-    set line {}
-    dict for {role inst} $cells {
-      if {![info exists role_pins($role)]} { continue }
-      set blocked [lmap pin $role_pins($role) { expr {[pin_accessible [$inst findITerm $pin]] ? [continue] : $pin} }]
-      lappend line "$role:[expr {[llength $blocked] ? [join $blocked +] : "ok"}]"
-    }
-    puts [format "survey %s (%.0f %.0f) %s" $group [um [lindex $point 0]] [um [lindex $point 1]] $line]
-  }
-}
-
 # SPARE CHOICE
 # Cells of one kind are interchangeable, and an a21oi with A1 and A2 joined is a NOR. A cell is
 # taken from the anchor group where its pins are reachable, else from the nearest free group.
@@ -501,6 +488,13 @@ foreach name $dont_touch_insts { [$block findInst $name] setDoNotTouch 1 }
 foreach name $dont_touch_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} { $net setDoNotTouch 1 }
+}
+
+# WIRES OF THE NETS THAT GAINED PINS
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {[dict exists $released $name] || [$net getWire] eq "NULL"} { continue }
+  odb::dbWire_destroy [$net getWire]
 }
 
 # PINS OF THE NETS THAT LOST PINS

@@ -37,11 +37,12 @@ foreach net [$block getNets] {
     while {[$iterator getNextShape $path_shape]} {
       set shape [odb::dbWirePathShape_shape_get $path_shape]
       if {[$shape isVia]} {
+        # A held via becomes its layers' rectangles.
         lassign [$shape getViaXY] x y
-        if {[$shape getTechVia] ne "NULL"} {
-          odb::dbSBox_create $special [$shape getTechVia] $x $y NONE
-        } else {
-          odb::dbSBox_create $special [$shape getVia] $x $y NONE
+        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+        foreach box [$via getBoxes] {
+          odb::dbSBox_create $special [$box getTechLayer] [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] \
+            [expr {$x + [$box xMax]}] [expr {$y + [$box yMax]}] NONE
         }
       } else {
         odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
@@ -51,7 +52,20 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
 }
-puts "held as special wiring: $held nets, $boxes shapes"
+# Patches are not among a wire's paths, so they come from the DEF, as listed by eco/trim.py.
+set handle [open $out/held_patches.txt]
+set patches 0
+foreach line [split [string trim [read $handle]] "\n"] {
+  lassign [split $line " "] name layer x1 y1 x2 y2
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![$net isSpecial]} { error "patch of $name: no held net of that name" }
+  set special [lindex [$net getSWires] end]
+  if {$special eq ""} { set special [odb::dbSWire_create $net ROUTED] }
+  odb::dbSBox_create $special [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2 NONE
+  incr patches
+}
+close $handle
+puts "held as special wiring: $held nets, $boxes shapes and $patches patches"
 
 # KEEP-OUTS
 # Where an earlier round left a spacing fault against a held net, which the router does not
@@ -78,8 +92,8 @@ detailed_route -output_drc $out/reports/route_drc.rpt -droute_end_iter 10 -verbo
 set category [$block findMarkerCategory DRC]
 if {$category eq "NULL"} { error "detailed_route left no DRC marker category" }
 set markers [$category getMarkerCount]
-# Against special wiring the router's own count holds false markers and misses some faults,
-# so the spliced database is checked as ordinary wiring in the next session.
+# Against special wiring the router's own count holds false markers, so the spliced database
+# is checked as ordinary wiring in the next session.
 puts "router DRC markers in the scratch copy: $markers"
 
 set unrouted {}

@@ -23,7 +23,7 @@ for round in 1 2 3 4 5 6; do
   if [ $patch -eq 1 ]; then
     openroad_run "patch_$round" eco/patch.tcl
     python3 eco/trim.py "$ECO_DIR/patched.def" "$ECO_DIR/trim_pins.json" "$tech_lef" "$ECO_DIR/trimmed.def" \
-      > "$ECO_DIR/logs/trim_$round.log"
+      "$ECO_DIR/held_patches.txt" "$ECO_DIR/touched_nets.txt" > "$ECO_DIR/logs/trim_$round.log"
     patch=0
   fi
   openroad_run "route_$round" eco/route.tcl
@@ -32,7 +32,11 @@ for round in 1 2 3 4 5 6; do
   openroad_run "final_$round" eco/final.tcl
   log=$ECO_DIR/logs/final_$round.log
   if grep -qx "FLOW-DONE final" "$log"; then
-    echo "eco: done in round $round, $(grep -c . "$ECO_DIR/keepouts.txt" 2>/dev/null || echo 0) keep-outs"
+    keepouts=0
+    [ -f "$ECO_DIR/keepouts.txt" ] && keepouts=$(grep -c . "$ECO_DIR/keepouts.txt")
+    blocked=0
+    [ -f "$ECO_DIR/blocked_spares.txt" ] && blocked=$(sort -u "$ECO_DIR/blocked_spares.txt" | grep -c .)
+    echo "eco: done in round $round, with $keepouts keep-outs and $blocked spares passed over"
     echo "FLOW-DONE eco"
     exit 0
   fi

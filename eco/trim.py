@@ -4,7 +4,10 @@ import sys
 
 # A net that lost pins keeps its wiring up to the branches that served only those pins. The
 # branches are cut in the patched DEF, so the router finds the net connected and leaves it.
-def_file, pins_file, tech_lef, out_file = sys.argv[1:5]
+# It also lists the DEF's patch rectangles of every other net for the routing session, which
+# holds those nets as special wiring and cannot read patches from the database's wire paths.
+def_file, pins_file, tech_lef, out_file, patches_file, touched_file = sys.argv[1:7]
+touched = set(open(touched_file).read().split())
 
 # VIA LAYERS
 via_layers = {}
@@ -148,6 +151,8 @@ def trim(entry_lines, keep_rects, removed_rects):
 
 start = next(i for i, line in enumerate(lines) if re.match(r"NETS \d+ ;", line))
 end = lines.index("END NETS", start)
+PATCH = re.compile(rf"(?:NEW|ROUTED)\s+(\S+)\s+(?:TAPER\s+)?{POINT}\s*RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+patches = []
 output = lines[:start + 1]
 index = start + 1
 done = set()
@@ -158,6 +163,10 @@ while index < end:
     entry = lines[first:index + 1]
     index += 1
     net = re.match(r"\s*- (\S+)", entry[0]).group(1)
+    if net not in touched:
+        for layer, x, y, dx1, dy1, dx2, dy2 in PATCH.findall(" ".join(entry)):
+            x, y = int(x), int(y)
+            patches.append(f"{net} {layer} {x + int(dx1)} {y + int(dy1)} {x + int(dx2)} {y + int(dy2)}")
     if net in pins:
         entry, removed, kept = trim(entry, pins[net]["keep"], pins[net]["removed"])
         print(f"{net}: {removed} wiring elements cut, {kept} kept")
@@ -168,3 +177,5 @@ missing = set(pins) - done
 if missing:
     sys.exit(f"nets not found in the DEF: {sorted(missing)}")
 open(out_file, "w").write("\n".join(output))
+open(patches_file, "w").write("\n".join(patches) + "\n")
+print(f"{len(patches)} patches of held nets listed")

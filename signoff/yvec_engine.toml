@@ -11,8 +11,9 @@ gds = "build/yvec_engine_eco/final.gds"
 [frozen]
 start = "build/yvec_engine/final.odb"
 keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3"]
-reason = "the rounding change reconnects placed spare cells, and only the wiring of the touched nets is new, on the layers listed"
+# Held unchanged: every layer above Metal3. The change's wiring uses Metal1 to Metal3, Via1 and Via2.
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the rounding change reconnects placed spare cells, and only the touched nets' wiring on Metal1 to Metal3 changes"
 
 [[mode]]
 name = "func"

@@ -14,7 +14,7 @@ gds = "build/yvec_top_eco/final.gds"
 [frozen]
 start = "build/yvec_top/final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = []
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "the rounding change is inside the engine, and the top's own layout stays that of release 1.2"
 
 # The engine's views are the changed engine's. CI's early run takes the placed base engine's
