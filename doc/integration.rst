@@ -507,6 +507,48 @@ added, moved or removed. The floorplan check (``scripts/check_floorplan.tcl``)
 lists the spares that an ECO uses, and every other spare must stay tied and
 open.
 
+Release 1.3 change
+------------------
+
+Release 1.3 changes the function at ties and nothing else. A result whose
+fraction is exactly one half now goes to the even neighbour, where release 1.2
+rounded it up: +0.5 gives 0, +1.5 gives 2, -0.5 gives 0 and -1.5 gives -2.
+Saturation, latency, ports, clocks, modes and port budgets are those of release
+1.2. "Yeoville-VEC interface", section Precoding, gives the formula and the
+cases.
+
+The change is made in the engine by metal and via layers only, with 14 spare
+cells of groups g12, g16, g17 and g18 (see "Yeoville-VEC specification",
+section Release 1.3 change). For the chip this means:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Release 1.3 against release 1.2
+   * - ``yvec_top`` GDS
+     - changed inside the four engines only; the top's own shapes are those
+       of release 1.2
+   * - ``yvec_engine`` GDS
+     - Metal1 to Metal4 and Via1 to Via3 changed; the base layers and Via4 to
+       TopMetal2 unchanged
+   * - LEF abstracts of both levels
+     - same pins, shapes and antenna figures; pin order and the header line
+       differ
+   * - Liberty views
+     - rewritten from the changed layout. The change is internal to the
+       engine's accumulator, and no table value of either level moves by more
+       than 1.5 ps (development build r16). The ``area`` attribute grows by the
+       14 spares now connected
+   * - netlists and SPEF
+     - the engine's gain the 14 spares' connections and the touched nets'
+       wiring
+   * - SDC
+     - unchanged
+
+The masks that change are the engine's Metal1 to Metal4 and Via1 to Via3, and
+with the engines placed inside it, the same layers of ``yvec_top``.
+
 Views and corners
 -----------------
 

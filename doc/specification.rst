@@ -92,10 +92,13 @@ per victim and word, and the last slot sets the latency.
      - 31-bit word sum
    * - Accumulate
      - 1
-     - 33-bit total, seeded with the own sample times 2^11 plus 2^10
+     - 33-bit total, seeded with the own sample times 2^11 plus 2^10, so that
+       its bits 32:11 are the result rounded half up
    * - Finish
      - 1
-     - shift, saturation and store into the result vector
+     - shift, rounding of ties to even (a tie, bits 10:0 of the total all zero,
+       clears bit 0 of the shifted total), saturation and store into the result
+       vector
    * - Output buffer
      - 1
      - head entry of the two-entry output buffer on ``vec_out_*``
@@ -907,6 +910,14 @@ the rounding constant 2^10. The total is at most 29 x 2^26 + 2^10 =
 accumulator keeps one spare bit. The word sum of seven products is below 2^29 and
 fits its 31 bits.
 
+The constant rounds half up: bits 32:11 of the total are ``floor((acc + 2^10) /
+2^11)``. A tie, whose fraction is exactly one half, leaves bits 10:0 of the total
+at zero. There bit 0 of the shifted total is cleared, which takes an odd upper
+neighbour down to the even one, so ties round to even (see "Yeoville-VEC
+interface", section Precoding). The tie test reads the total and adds no width,
+and the saturation test reads bits 21:15 of the shifted total, which the
+rounding leaves unchanged.
+
 SRAM read path
 ~~~~~~~~~~~~~~
 
@@ -1167,6 +1178,93 @@ placed engine to this plan, and ``make checks`` holds both final databases:
 every group present and complete, unused spares tied and open, and every cell
 within the reach. It lists the spares that a change under ``eco/`` uses.
 
+Release 1.3 change
+~~~~~~~~~~~~~~~~~~
+
+Release 1.3 rounds ties to the even neighbour (see RTL freeze). It is made on
+the routed release 1.2 engine by metal and via layers only, with the spare
+cells above. The top's own layout does not change.
+
+**Base.** The base is the release 1.2 layout of both levels. The layout stages
+are those of release 1.2 and read the release 1.2 function: their file list is
+the design's, with ``eco/base/yvec_accumulate.sv`` (the release 1.2 file) in
+place of ``rtl/engine/yvec_accumulate.sv``. The new RTL therefore reaches
+neither the base synthesis nor the top's synthesis stamp, and ``make base``
+still builds the release 1.2 layout as it was. Sign-off, the testbench,
+``levels``, ``equiv`` and ``rtl`` read the new RTL at both levels.
+
+**Logic.** Of the two ways open in the plan we take the first: the finish
+logic's load of ``total[11]`` is gated, so the existing range select stays in
+use. Synthesis shares one inverter of ``total[11]`` between the adder and the
+finish logic, so the load is found by tracing the cone of every load of
+``total[11]``. The one whose cone reaches only the eight ``field[0]`` D pins
+(``_24788_/A1`` in release 1.2, fed through the shared inverter) takes the new
+net instead:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Function
+   * - zero detects
+     - NOR of a pair of ``total`` bits, or an inverted single bit
+   * - nonzero per group
+     - NAND of two zero detects, inverted, NANDed with the third
+   * - ``eco_even_keep_n``
+     - ``o21ai``: NOT(``total[11]`` AND (nonzero A OR nonzero B)), which is
+       NOT(``total[11]`` AND NOT tie), the finish load's inverted input
+
+The detect is split over two anchor groups, the one nearest to ``total[11]``
+and the finish load and the one nearest to the other bits. The six low bits
+nearest the second go to it. A cell comes from its anchor group if its pins can
+be reached, otherwise from the nearest free group. The one net between the
+anchors is driven by the second group's ``buf_4``.
+
+**Stage.** ``make eco_engine`` runs ``eco/run.sh`` on the base engine's final
+database, in rounds:
+
+1. ``eco/patch.tcl`` finds the registers, the finish load and the spares by
+   query, reconnects the spares and writes a DEF. No cell is added, removed,
+   moved or resized. A spare pin is usable only where a Via1 can land with
+   Metal2 spacing to the held wiring, because other nets' Metal2 runs over
+   some open spare outputs.
+2. ``eco/trim.py`` cuts the wiring of each net that lost a pin (the spare tie
+   nets and the finish net) back to its remaining pins. A net whose remaining
+   Metal2 still runs over a used spare pin is routed again whole, and so is
+   each net that gained pins (the ``total`` bits), because the router leaves a
+   new pin of a routed net open.
+3. ``eco/route.tcl`` reads the DEF into a scratch session, holds every other
+   net as special wiring, routes the touched nets on Metal1 to Metal3 and
+   writes them out. The held wiring takes each via as its layers' rectangles,
+   and the DEF's patch rectangles from a list that ``eco/trim.py`` writes,
+   since a wire's paths in the database leave them out. Without the patches
+   the router laid new wiring within spacing of them.
+4. ``eco/splice.py`` puts their wiring into the patched DEF.
+5. ``eco/final.tcl`` reads the result and checks it with the router's rule
+   checker as ordinary wiring, over the box of the touched nets' pins. The
+   router's own count in the scratch session is not used, since it holds
+   false markers against special wiring. A fault at a used spare's pin makes
+   the next round pass over that spare. Any other
+   fault becomes a routing obstruction for the next round. A new net over
+   the antenna ratio takes the nearest open spare diode. With no fault left,
+   the stage refills (it adds nothing, as no cell moved), extracts and times
+   the engine, and writes the final database, netlist and parasitics.
+
+Every new net is held to the spare gates' 0.6 ns transition at the slow
+corner, and the stage stops above it. ``eco/views.sh`` writes the views as the
+base's are written and stops if a LEF pin differs from the base engine's.
+
+**Sign-off.** The engine's configuration has a ``[frozen]`` table. It starts at
+the base's final database and keeps ports, pins, outline, placement, base
+layers and the clock tree. Metal1 to Metal4 and Via1 to Via3 may change. The
+new wiring is on Metal1 to Metal3, but six touched nets lose Metal4 and Via3
+pieces of their base wiring: the ``total`` bits routed again, the tie nets cut
+back and the finish net.
+``equiv`` compares with a synthesis of the new RTL (``make eco_synth``). The
+top's database is the base top's, copied (``make eco_top``), and frozen whole.
+Its GDS merges the changed engine, and its views and sign-off read the changed
+engine's views.
+
 Review changes
 --------------
 
@@ -1188,11 +1286,19 @@ listed in "Yeoville-VEC design review" as S1 to S5.
 RTL freeze
 ----------
 
-RTL freeze is declared at commit 754070a, the last change to ``rtl/``. At that
-RTL the testbench covers 100% of the lines and 99.0% of the branches of the
-top (the two test-mode arms of the reset bypasses are not reached) and 100%
-and 98.9% of the engine (run r02). Coverage runs in CI from freeze on. After
-freeze an RTL change needs a reason from a report, a review or a failing test.
-The die outline joined the locked limits at freeze. Each level's sign-off
-limits hold a die-area goal of 790,000 um2 for the engine and 3,950,000 um2 for
-the top (see `Die outline`_).
+RTL freeze is declared at commit 754070a, the last change to ``rtl/`` up to
+release 1.2. At that RTL the testbench covers 100% of the lines and 99.0% of
+the branches of the top (the two test-mode arms of the reset bypasses are not
+reached) and 100% and 98.9% of the engine (run r02). Coverage runs in CI from
+freeze on. After freeze an RTL change needs a reason from a report, a review or
+a failing test. The die outline joined the locked limits at freeze. Each level's
+sign-off limits hold a die-area goal of 790,000 um2 for the engine and
+3,950,000 um2 for the top (see `Die outline`_).
+
+Release 1.3 changes the rounding after freeze, at commit <commit>: ties round to
+the even neighbour instead of up. The reason is a functional request of release
+1.3: with every tie rounded up, ties were biased by half an LSB. The change is
+at the output of ``u_accumulate``, in the finish cycle: the tie test on bits
+10:0 of the total gates bit 0 of the shifted total, so it reaches only the
+in-range data input of the bit-0 saturation. It is made by metal and via layers
+on the release 1.2 layout.

@@ -11,9 +11,10 @@ gds = "build/yvec_engine_eco/final.gds"
 [frozen]
 start = "build/yvec_engine/final.odb"
 keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
-# Held unchanged: every layer above Metal3. The change's wiring uses Metal1 to Metal3, Via1 and Via2.
-layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the rounding change reconnects placed spare cells, and only the touched nets' wiring on Metal1 to Metal3 changes"
+# Held unchanged: every layer above Metal4. The new wiring is on Metal1 to Metal3, and touched
+# nets lose Metal4 and Via3 pieces of their base wiring.
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "the rounding change reconnects placed spare cells, and only the touched nets' wiring on Metal1 to Metal4 changes"
 
 [[mode]]
 name = "func"
