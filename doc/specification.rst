@@ -1295,10 +1295,10 @@ a failing test. The die outline joined the locked limits at freeze. Each level's
 sign-off limits hold a die-area goal of 790,000 um2 for the engine and
 3,950,000 um2 for the top (see `Die outline`_).
 
-Release 1.3 changes the rounding after freeze, at commit <commit>: ties round to
-the even neighbour instead of up. The reason is a functional request of release
-1.3: with every tie rounded up, ties were biased by half an LSB. The change is
-at the output of ``u_accumulate``, in the finish cycle: the tie test on bits
-10:0 of the total gates bit 0 of the shifted total, so it reaches only the
-in-range data input of the bit-0 saturation. It is made by metal and via layers
-on the release 1.2 layout.
+Release 1.3 changes the rounding after freeze, at commit 9564e0d. Ties now
+round to the even neighbour instead of up. The reason is a functional request
+of release 1.3, because rounding every tie up biased ties by half an LSB. The
+tie test on bits 10:0 of the total gates bit 0 of the shifted total at the
+output of ``u_accumulate``, so it reaches only the in-range data input of the
+bit-0 saturation. The change is made by metal and via layers on the release
+1.2 layout (see Release 1.3 change).
