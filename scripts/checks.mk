@@ -63,6 +63,21 @@ sram-access:
 	if grep -q '^BENCH PASS' $(CHECKS_DIR)/sram-access/run.log; then echo "sram-access: PASS"; \
 	else echo "sram-access: FAIL"; exit 1; fi
 
+# The testbench's saturate test on the release 1.2 RTL (the base files), which rounds ties up.
+# It must fail there: the target passes only on BENCH FAIL and prints the first misses.
+.PHONY: bench-on-base
+bench-on-base:
+	@rm -rf $(CHECKS_DIR)/bench-on-base
+	@mkdir -p $(CHECKS_DIR)/bench-on-base
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --Mdir $(CHECKS_DIR)/bench-on-base/obj --top-module yvec_tb -j 4 $(SRAM_MODELS) scripts/cell_models.v \
+	  $(BASE_TOP_FILES) tb/yvec_tb_pkg.sv tb/yvec_tb.sv > $(CHECKS_DIR)/bench-on-base/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/bench-on-base/build.log; echo "bench-on-base: FAIL (no build)"; exit 1; }
+	@$(CHECKS_DIR)/bench-on-base/obj/Vyvec_tb +test=saturate +period_ns=7.5 > $(CHECKS_DIR)/bench-on-base/run.log 2>&1; \
+	grep -m 3 '^ERROR' $(CHECKS_DIR)/bench-on-base/run.log; grep -E '^BENCH' $(CHECKS_DIR)/bench-on-base/run.log | tail -1; \
+	if grep -q '^BENCH FAIL' $(CHECKS_DIR)/bench-on-base/run.log; then echo "bench-on-base: PASS (the bench fails on the release 1.2 RTL)"; \
+	else echo "bench-on-base: FAIL (the bench does not fail on the release 1.2 RTL)"; exit 1; fi
+
 # The kit's antenna deck with a diode counted only where its own net has one, on a level's GDS.
 antenna-strict:
 	@GDS=$(call level_dir,$(LEVEL))/final.gds WORK=$(CHECKS_DIR)/antenna-$(LEVEL) scripts/antenna_strict.sh $(LEVEL)
@@ -109,7 +124,7 @@ pin-diode-layers:
 	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_diode_layers.tcl
 
 # Every check on both levels, in turn, with a count at the end.
-ENGINE_CHECK_GOALS := "sram-access" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
+ENGINE_CHECK_GOALS := "sram-access" "bench-on-base" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_engine" \
   "check-spares LEVEL=yvec_engine ECO_SPARES=$(ENGINE_RELEASE_DIR)/used_spares.txt" "pin-diode-layers LEVEL=yvec_engine"
 TOP_CHECK_GOALS := "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
