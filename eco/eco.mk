@@ -26,11 +26,13 @@ eco_synth: $(ECO_DIR)/synth.v
 
 # PATCH, ROUTE, ANTENNAS, FILL AND EXTRACTION
 ECO_FINAL := $(addprefix $(ECO_DIR)/,final.odb final.def final.v final.sdc \
-  final_slow.spef final_typ.spef final_fast.spef reports/patch.txt reports/changed_paths.txt used_spares.txt)
+  final_slow.spef final_typ.spef final_fast.spef reports/patch.txt reports/changed_paths.txt used_spares.txt \
+  reports/scan_chains.txt)
 
 $(ECO_DIR)/stamps/eco.sha: $(ENGINE_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(ENGINE_COMMON) eco/run.sh eco/patch.tcl eco/route.tcl eco/splice.py eco/final.tcl \
-	  $(ENGINE_DIR)/final.odb $(ENGINE_SDC_FILES) -- "$(TOOLS)" "THREADS=$(THREADS)" "ECO_LAYERS=$(ECO_LAYERS)"
+	@$(STAMP) $@ $(ENGINE_COMMON) eco/run.sh eco/patch.tcl eco/trim.py eco/route.tcl eco/splice.py eco/final.tcl \
+	  $(ENGINE_DIR)/final.odb $(ENGINE_DIR)/reports/scan_chains.txt $(ENGINE_SDC_FILES) \
+	  -- "$(TOOLS)" "THREADS=$(THREADS)" "ECO_LAYERS=$(ECO_LAYERS)"
 
 ECO_LAYERS ?= Metal1-Metal3
 
