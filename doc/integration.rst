@@ -599,9 +599,12 @@ Notes on the views:
 Status
 ------
 
-Release 1.1 is signed off on the outline of this note. A clean checkout built
-with ``make signoff`` (run r11) gave ``SIGNOFF PASS`` for the engine and the
-top, and ``signoff run --release`` passed at both levels. The project's
-correlation check still fails at both levels. The strict antenna deck passes on
-the engine and finds 5 gates over the ratio inside the east engines at the
-top, as listed under Open items in "Yeoville-VEC".
+Release 1.2 (commit ed4c00c) is signed off on the outline of this note. Its
+release run r15 built a clean checkout with ``make signoff`` and gave
+``SIGNOFF PASS`` for the engine and the top, ``signoff run --release`` passed
+at both levels, and so did ``make handoff-check`` (42 of 42 comparisons). The
+strict antenna deck passes at both levels. The project's correlation check
+fails at both levels, as listed under Open items in "Yeoville-VEC".
+
+Release 1.3 is in development. Its development build r16 STATUS_R16 Its
+release run has not been made yet.

@@ -1261,9 +1261,11 @@ new wiring is on Metal1 to Metal3, but six touched nets lose Metal4 and Via3
 pieces of their base wiring: the ``total`` bits routed again, the tie nets cut
 back and the finish net.
 ``equiv`` compares with a synthesis of the new RTL (``make eco_synth``). The
-top's database is the base top's, copied (``make eco_top``), and frozen whole.
-Its GDS merges the changed engine, and its views and sign-off read the changed
-engine's views.
+top's database is written again from the base top's DEF (``make eco_top``),
+because the frozen check refuses a byte copy of its start as the final layout
+itself, and it is frozen whole against the base top's database. Its GDS merges
+the changed engine, and its views and sign-off read the changed engine's
+views.
 
 Review changes
 --------------

@@ -97,20 +97,25 @@ eco_image: $(ECO_DIR)/final.png $(ECO_DIR)/change.png
 eco_engine_backend: eco_synth eco_gds eco_views eco_image
 
 # TOP WITH THE CHANGED ENGINE
-# The top's own database, netlist, constraints and parasitics are the base top's, copied.
-# Its GDS merges the changed engine, and its views are written with the changed engine's
-# timing views.
-TOP_ECO_COPIES := final.odb final.def final.v final.sdc final_slow.spef final_typ.spef final_fast.spef
-TOP_ECO_FINAL := $(addprefix $(TOP_ECO_DIR)/,$(TOP_ECO_COPIES))
+# The top's own netlist, constraints and parasitics are the base top's, copied, and its
+# database is written again from the base top's DEF (eco/top_copy.tcl). Its GDS merges the
+# changed engine, and its views are written with the changed engine's timing views.
+TOP_ECO_COPIES := final.def final.v final.sdc final_slow.spef final_typ.spef final_fast.spef reports/scan_chains.txt
+TOP_ECO_FINAL := $(TOP_ECO_DIR)/final.odb $(addprefix $(TOP_ECO_DIR)/,$(TOP_ECO_COPIES))
 
 $(TOP_ECO_DIR)/stamps/copy.sha: $(TOP_DIR)/final.odb FORCE
-	@$(STAMP) $@ $(addprefix $(TOP_DIR)/,$(TOP_ECO_COPIES))
+	@$(STAMP) $@ $(TOP_COMMON) eco/top_copy.tcl $(TOP_DIR)/final.odb $(addprefix $(TOP_DIR)/,$(TOP_ECO_COPIES)) \
+	  $(ENGINE_DIR)/yvec_engine.lef -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_ECO_DIR)/final.odb: $(TOP_ECO_DIR)/stamps/copy.sha
 	@mkdir -p $(TOP_ECO_DIR)/reports
 	@for file in $(TOP_ECO_COPIES); do cp $(TOP_DIR)/$$file $(TOP_ECO_DIR)/$$file || exit 1; done
-	@mkdir -p $(TOP_ECO_DIR)/reports && cp $(TOP_DIR)/reports/scan_chains.txt $(TOP_ECO_DIR)/reports/
-	@echo "top: base database and files copied to $(TOP_ECO_DIR)"
+	@$(RUN) top_state $(TOP_ECO_DIR) $(TOP_ECO_DIR)/restore.tcl -- \
+	  env $(STAGE_ENV) PHASE=state BASE_DIR=$(TOP_DIR) TOP_ECO_DIR=$(TOP_ECO_DIR) ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef \
+	  LEVEL_DIR=$(TOP_ECO_DIR) $(OPENROAD) eco/top_copy.tcl
+	@$(RUN) top_copy $(TOP_ECO_DIR) $@ -- \
+	  env $(STAGE_ENV) PHASE=write BASE_DIR=$(TOP_DIR) TOP_ECO_DIR=$(TOP_ECO_DIR) ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef \
+	  LEVEL_DIR=$(TOP_ECO_DIR) $(OPENROAD) eco/top_copy.tcl
 
 $(filter-out %/final.odb,$(TOP_ECO_FINAL)): $(TOP_ECO_DIR)/final.odb
 

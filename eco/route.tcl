@@ -52,6 +52,7 @@ foreach net [$block getNets] {
   }
   odb::dbWire_destroy $wire
 }
+
 # Patches are not among a wire's paths, so they come from the DEF, as listed by eco/trim.py.
 set handle [open $out/held_patches.txt]
 set patches 0
@@ -68,8 +69,8 @@ close $handle
 puts "held as special wiring: $held nets, $boxes shapes and $patches patches"
 
 # KEEP-OUTS
-# Where an earlier round left a spacing fault against a held net, which the router does not
-# see against special wiring, a routing obstruction keeps the new wiring away.
+# Where an earlier round left a fault against a held net, a routing obstruction keeps the new
+# wiring away from that spot.
 set keepouts 0
 if {[file exists $out/keepouts.txt]} {
   set handle [open $out/keepouts.txt]

@@ -32,10 +32,8 @@ for round in 1 2 3 4 5 6; do
   openroad_run "final_$round" eco/final.tcl
   log=$ECO_DIR/logs/final_$round.log
   if grep -qx "FLOW-DONE final" "$log"; then
-    keepouts=0
-    [ -f "$ECO_DIR/keepouts.txt" ] && keepouts=$(grep -c . "$ECO_DIR/keepouts.txt")
-    blocked=0
-    [ -f "$ECO_DIR/blocked_spares.txt" ] && blocked=$(sort -u "$ECO_DIR/blocked_spares.txt" | grep -c .)
+    keepouts=$(cat "$ECO_DIR/keepouts.txt" 2>/dev/null | grep -c . || true)
+    blocked=$(sort -u "$ECO_DIR/blocked_spares.txt" 2>/dev/null | grep -c . || true)
     echo "eco: done in round $round, with $keepouts keep-outs and $blocked spares passed over"
     # The scan chains are the base's: the change leaves every flop where it was.
     cp "$(dirname "$BASE_ODB")/reports/scan_chains.txt" "$ECO_DIR/reports/scan_chains.txt"
