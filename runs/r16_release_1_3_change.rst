@@ -245,6 +245,7 @@ database only.
 Sign-off
 --------
 
+The sign-off's figures below are those of ``report.json``.
 ``signoff run signoff/yvec_engine.toml -j 10`` on the changed engine::
 
     SIGNOFF PASS yvec_engine: 31 passed; not applicable: rebuilt, levels, faults
@@ -262,7 +263,7 @@ Sign-off
      - fast
    * - setup r16 (r15)
      - +0.770 (+0.773)
-     - +2.786 (+2.786)
+     - +2.363 (+2.366)
      - +3.139 (+3.139)
    * - hold r16 (r15)
      - +0.197 (+0.197)
@@ -278,7 +279,55 @@ rules), the spare check and the pin diode layers pass. Scan flush passes
 (6 chains). Correlation fails as in r15: 51 of 200 endpoints over 225 ps,
 largest 537 ps, every layer within 1.9%.
 
-TOP_RESULTS
+The top's sign-off ran last, on 469f195, with its database written again from
+the base top's DEF (the first run, on a byte copy, stopped at ``frozen``:
+"frozen.start is the final layout itself"; the second found the core 3.78 um
+inside the base's, since DEF derives it from the rows)::
+
+    SIGNOFF PASS yvec_top: 32 passed; not applicable: rebuilt, faults
+
+``frozen`` passes 21 of 21 items (every layer held, nothing added, removed,
+resized, moved or rerouted), and ``levels`` reads the changed engine's passing
+report on the same GDS and RTL. The top's bench, with the new function inside
+the engines, passes every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top
+     - slow
+     - typ
+     - fast
+   * - setup, func
+     - +0.992
+     - +2.888
+     - +3.352
+   * - setup, shift
+     - +2.162
+     - +4.261
+     - +5.445
+   * - hold, func and shift
+     - +0.256
+     - +0.145
+     - +0.076
+
+These equal r15's to the picosecond. IR drop is 0.112% (1.34 mV) at
+117.6 mW. The changed engine's Liberty views differ from the base's by at most
+1.5 ps in any table value, and the top's own views by at most 1.5 ps.
+
+Project checks at the top (``make checks-top`` on the top with the changed
+engine): the reset check, flat timing (slow setup +0.770 ns, boundary +1.170;
+fast hold +0.070 ns, boundary +0.143), the strict antenna deck (0 markers over
+31 rules), the antenna view probe, the spare check (930 spares tied and open),
+the clock spread (0.348 ns against 0.35) and the pin diode layers pass. Scan
+flush failed in that run because the top's check started before the changed
+engine carried its scan-chain listing, and passed (29 chains) once it did.
+Correlation fails as in r15: TopMetal1 R +12.6%, C +4.2%, 6 of 200 endpoints
+over 225 ps, largest 336 ps.
+
+``make handoff THREADS=8 HANDOFF_THREADS=4`` collected the views of the
+changed engine and of the top with it, and ``make handoff-check`` passed 42 of
+42 comparisons within tolerance.
 
 Not done in this session
 ------------------------

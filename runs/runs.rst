@@ -299,3 +299,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 283,052 cells
+   * - r16
+     - 6bb60f3 to 469f195 (development build, release 1.3 change)
+     - yvec_engine
+     - metal-only change in two rounds; sign-off passes with frozen (0 cells added, removed, moved or resized, 38 nets rerouted); checks 7 of 9 then scan flush passes (correlation)
+     - +0.770
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 783,792 die; 318,665 cells
+   * - r16
+     - 469f195 (development build, release 1.3 change)
+     - yvec_top
+     - base layout with the changed engine; sign-off passes with frozen (nothing changed) and levels; checks 8 of 9 with scan flush rerun (correlation)
+     - +0.992
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,930,077 die; 283,052 cells
