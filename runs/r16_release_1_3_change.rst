@@ -15,25 +15,26 @@ The base is the release 1.2 layout, built by the release 1.2 stages from
 ``eco/base/yvec_accumulate.sv`` in place of the new file. After the change of
 file lists, the engine's and the top's synthesis stages ran again (their stamps
 name the file paths) and wrote byte-identical netlists, so no later stage ran
-again. The base's files against r15:
+again.
 
-.. list-table::
-   :header-rows: 1
+SHA-256 of the base's files in r16:
 
-   * - File
-     - SHA-256 (first 16 digits)
-     - Against r15
-   * - ``build/yvec_engine/final.gds``
-     - 4517038140bae6dc
-     - identical
-   * - ``build/yvec_top/final.def``
-     - fff752cc9b95e4b9
-     - identical
-   * - ``build/yvec_top/final.gds``
-     - ba7294c8e6aa6d6a
-     - differs only in the stream time of each cell (1,320 bytes, all in
-       the BGNSTR time fields); ``flow/top_gds.py`` writes the time, unlike
-       the engine's stream
+- ``build/yvec_engine/final.gds``:
+  ``4517038140bae6dc953b25446484043bb44971a24bd2ff82ea0e1d9d92c11bb4``,
+  identical to r15's.
+- ``build/yvec_top/final.gds``:
+  ``ba7294c8e6aa6d6a9375dc38aac8adf4b3c6722205ea327369612602769edb8e``.
+  r15's is ``58617a677ea9a177b67ce908bf177a0a9cfc310dc1e999b22a4968ca784b81d2``.
+  The two differ only in stream times (1,320 bytes, all in the BGNLIB record
+  and 219 BGNSTR records), since ``flow/top_gds.py`` writes the time, unlike
+  the engine's stream.
+- ``build/yvec_top/final.def``:
+  ``fff752cc9b95e4b9df83e966f84661e65542f74a3442cab2d9a79c751cd17791``,
+  identical to r15's.
+
+The changed engine's GDS is
+``361d61feb5e0c2e9a326e56a0b41b21d71d8840bac51b74f6bbb72fc9dd36cf7`` and the
+top's with it ``b91ea211d4105ff13aa6080c07eaed0b81dd4faf523e9dd807930aaf2782b75c``.
 
 So the base's figures are r15's. The full checksums are printed by
 ``make signoff`` into ``build/signoff/checksums.txt``.
