@@ -1217,8 +1217,10 @@ net instead:
 The detect is split over two anchor groups, the one nearest to ``total[11]``
 and the finish load and the one nearest to the other bits. The six low bits
 nearest the second go to it. A cell comes from its anchor group if its pins can
-be reached, otherwise from the nearest free group. The one net between the
-anchors is driven by the second group's ``buf_4``.
+be reached, otherwise from the nearest free group. The second anchor's result
+reaches the final gate through that group's ``buf_4``. A cell taken from a
+farther group adds long nets of its own, and these are held to the same
+transition bound as every new net.
 
 **Stage.** ``make eco_engine`` runs ``eco/run.sh`` on the base engine's final
 database, in rounds:
