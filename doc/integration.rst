@@ -608,5 +608,6 @@ fails at both levels, as listed under Open items in "Yeoville-VEC".
 
 Release 1.3 is in development. In its development build r16 both levels gave
 ``SIGNOFF PASS``, the engine with 31 and the top with 32 checks passed, the
-frozen check passing at both. Its release run of a clean checkout has not been
-made yet.
+frozen check passing at both, and a clean-checkout rehearsal (r18) passed
+with ``--release`` at both levels and the hand-off check. The release run of
+a clean checkout has not been made yet.

@@ -334,7 +334,7 @@ r18, a clean-checkout rehearsal of 469f195
 ------------------------------------------
 
 The release script was run once on a clean clone of 469f195, with an empty
-build folder and an empty HOME, from 05:29:53 UTC. It is not the release run:
+build folder and an empty HOME, from 05:29:53 to 06:56:21 UTC. It is not the release run:
 it started three hours into the session, and documents were committed while it
 ran. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended at 06:50:57 UTC::
 
@@ -342,7 +342,7 @@ ran. ``make signoff THREADS=8 SIGNOFF_FLAGS=--record`` ended at 06:50:57 UTC::
     SIGNOFF PASS yvec_top: 31 passed; not applicable: rebuilt, faults, record
 
 ``signoff run --release`` gave ``SIGNOFF PASS yvec_engine: 31 passed`` and
-RELEASE_TOP. ``make handoff`` and ``make handoff-check`` passed (42 of 42).
+``SIGNOFF PASS yvec_top: 32 passed``. ``make handoff`` and ``make handoff-check`` passed (42 of 42).
 ``make checks-engine`` gave 8 of 9 and ``make checks-top`` 8 of 9, correlation
 failing at both as above, so ``make signoff`` ended with status 2, as r15's
 did. The ECO stage again took two rounds and passed over the same spare. Its

@@ -319,3 +319,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 283,052 cells
+   * - r18
+     - 469f195 (clean-checkout rehearsal, not the release run)
+     - yvec_engine
+     - sign-off and ``--release`` pass; checks 8 of 9 (correlation); change GDS identical to r16's
+     - +0.770
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 783,792 die; 318,665 cells
+   * - r18
+     - 469f195 (clean-checkout rehearsal, not the release run)
+     - yvec_top
+     - sign-off and ``--release`` pass; handoff-check 42 of 42; checks 8 of 9 (correlation)
+     - +0.992
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,930,077 die; 283,052 cells
