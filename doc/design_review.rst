@@ -246,8 +246,8 @@ Findings
      - The RTL holds the new function. The layout stages read the release 1.2
        file kept under ``eco/base`` in its place, and both levels' sign-off
        reads the new RTL.
-     - Top bench and ``levels`` in the release run; base GDS checksums and
-       figures against r15
+     - Top bench and ``levels`` in the release run r19; base GDS checksums
+       and figures against r15
    * - F4
      - Incremental routing moves neighbouring wires and clock trunks, which
        would break the frozen layers and shift clock arrivals.
@@ -257,7 +257,7 @@ Findings
        spliced back. Nets that lose a pin keep their wiring but for the cut
        branch. The ``total`` bits, which gain pins, are routed again whole.
      - ``frozen`` figures ``nets_rerouted`` and ``cells_moved`` and its layer
-       list, in the release run
+       list, in the release run r19
    * - F5
      - The spare and pin-diode checks read only the base database, so the
        changed engine would never be checked.

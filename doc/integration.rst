@@ -538,8 +538,8 @@ section Release 1.3 change). For the chip this means:
    * - Liberty views
      - rewritten from the changed layout. The change is internal to the
        engine's accumulator, and no table value of either level moves by more
-       than 1.5 ps (development build r16). The ``area`` attribute grows by the
-       14 spares now connected
+       than 1.5 ps (development build r16, whose views equal r19's byte for
+       byte). The ``area`` attribute grows by the 14 spares now connected
    * - netlists and SPEF
      - the engine's gain the 14 spares' connections and the touched nets'
        wiring
@@ -593,8 +593,7 @@ Notes on the views:
 - ``make handoff-check`` reads the top's LEF and Liberty views in a fresh
   session, links a wrapper of ``yvec_top`` and compares the port slack of each
   clock with the flat top timed as the sign-off times it, within 100 ps. It
-  passed 42 of 42 comparisons on a trial build of this flow; its result on
-  the release build is in the release record.
+  passed 42 of 42 comparisons in the release run r19.
 
 Status
 ------
@@ -606,8 +605,9 @@ at both levels, and so did ``make handoff-check`` (42 of 42 comparisons). The
 strict antenna deck passes at both levels. The project's correlation check
 fails at both levels, as listed under Open items in "Yeoville-VEC".
 
-Release 1.3 is in development. In its development build r16 both levels gave
-``SIGNOFF PASS``, the engine with 31 and the top with 32 checks passed, the
-frozen check passing at both, and a clean-checkout rehearsal (r18) passed
-with ``--release`` at both levels and the hand-off check. The release run of
-a clean checkout has not been made yet.
+Release 1.3 (commit 076679f) is signed off. Its release run r19 built a clean
+checkout with ``make signoff`` and gave ``SIGNOFF PASS`` for the engine and the
+top, with the frozen check passing at both levels. ``signoff run --release``
+passed at both levels, and so did the strict antenna deck and
+``make handoff-check`` (42 of 42 comparisons). The correlation check still
+fails at both levels.

@@ -358,3 +358,5 @@ Not done in this session
   ``make handoff-check``.
 - ``runs/signoff.csv`` still holds r15's figures. The release run records
   release 1.3's.
+
+Both were made in the release run r19 (record "r19: release run of release 1.3").

@@ -339,3 +339,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 283,052 cells
+   * - r19
+     - 076679f (release run of release 1.3)
+     - yvec_engine
+     - sign-off and ``--release`` pass with frozen (0 cells changed, 38 touched nets rerouted); checks 8 of 9 (correlation)
+     - +0.770
+     - 0
+     - +0.064
+     - 0
+     - 0
+     - 783,792 die; 318,665 cells
+   * - r19
+     - 076679f (release run of release 1.3)
+     - yvec_top
+     - sign-off and ``--release`` pass with frozen (nothing changed); handoff-check 42 of 42; checks 8 of 9 (correlation)
+     - +0.992
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,930,077 die; 283,052 cells

@@ -6,13 +6,13 @@ yvec_engine,core_area_um2,762592
 yvec_engine,die_area_um2,783792
 yvec_engine,excepted_endpoints,0
 yvec_engine,exceptions,2
-yvec_engine,hold_slack_ns,0.063813
+yvec_engine,hold_slack_ns,0.063829
 yvec_engine,period_ns,7.5
-yvec_engine,power_mw,24.8918
-yvec_engine,setup_slack_ns,0.772798
-yvec_engine,synth_cells,16069
+yvec_engine,power_mw,24.8934
+yvec_engine,setup_slack_ns,0.7701
+yvec_engine,synth_cells,16142
 yvec_engine,timed_endpoints,14442
-yvec_engine,wire_length_um,836134
+yvec_engine,wire_length_um,838176
 yvec_top,bench_latency_cycles,45
 yvec_top,bench_vector_interval_cycles,32.25
 yvec_top,cell_area_um2,283052
@@ -23,7 +23,7 @@ yvec_top,exceptions,16
 yvec_top,hold_slack_ns,0.076275
 yvec_top,max_delays_ns,7.5
 yvec_top,period_ns,7.5
-yvec_top,power_mw,117.609
+yvec_top,power_mw,117.616
 yvec_top,setup_slack_ns,0.992281
 yvec_top,synth_cells,5442
 yvec_top,timed_endpoints,11789
