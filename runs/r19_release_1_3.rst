@@ -206,11 +206,16 @@ Other checks
   extraction. Top: TopMetal1 R +12.6%, C +4.2%, 6 of 200 endpoints over
   225 ps, largest 336 ps.
 
-Not done
---------
+CI
+--
 
-- CI on the release commit runs separately from this record (see the runs
-  table).
+After the run, ``.ci/run`` on a clean clone with an empty HOME and
+``THREADS=4`` ended with ``ci: 9 passed, 0 failed`` on the release commit
+076679f (523 s) and on 4839322, the commit of this record (509 s).
+
+Open
+----
+
 - The weaknesses of r16 stand: Metal4 and Via3 change because the ``total``
   bits are routed again whole, and the first detect group takes two cells
   from groups g16 and g12.
