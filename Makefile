@@ -26,14 +26,6 @@ endif
 ifndef TOP_FILES
 TOP_FILES := $(shell tclsh flow/design_files.tcl yvec_top)
 endif
-# The layout stages build the release 1.2 base, from the design's files with the release 1.2
-# copies under eco/base in their place. The new function reaches the layout through eco/.
-ifndef BASE_ENGINE_FILES
-BASE_ENGINE_FILES := $(shell tclsh flow/design_files.tcl yvec_engine base)
-endif
-ifndef BASE_TOP_FILES
-BASE_TOP_FILES := $(shell tclsh flow/design_files.tcl yvec_top base)
-endif
 
 STAMP := flow/stamp.sh
 RUN := flow/run_stage.sh
@@ -97,14 +89,14 @@ rc-wiring: $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb
 # ENGINE
 
 $(ENGINE_DIR)/stamps/synth.sha: $(TECH_DIR)/cells.tcl FORCE
-	@test -n "$(BASE_ENGINE_FILES)" || { echo "no RTL for yvec_engine" >&2; exit 1; }
-	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(BASE_ENGINE_FILES) $(TECH_SHARED) \
-	  -- "$(TOOLS)" "LANES=$(LANES)" "PERIOD=$(SYNTH_PERIOD_NS)" "FILES=$(BASE_ENGINE_FILES)"
+	@test -n "$(ENGINE_FILES)" || { echo "no RTL for yvec_engine" >&2; exit 1; }
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(ENGINE_FILES) $(TECH_SHARED) \
+	  -- "$(TOOLS)" "LANES=$(LANES)" "PERIOD=$(SYNTH_PERIOD_NS)" "FILES=$(ENGINE_FILES)"
 
 $(ENGINE_DIR)/synth.v: $(ENGINE_DIR)/stamps/synth.sha
 	@$(RUN) synth $(ENGINE_DIR) $@ $(ENGINE_DIR)/synth_stat.txt -- \
 	  env $(STAGE_ENV) LEVEL=yvec_engine LEVEL_DIR=$(ENGINE_DIR) LANES=$(LANES) \
-	  SYNTH_PERIOD_NS=$(SYNTH_PERIOD_NS) RTL_FILES="$(BASE_ENGINE_FILES)" TMPDIR=/tmp \
+	  SYNTH_PERIOD_NS=$(SYNTH_PERIOD_NS) RTL_FILES="$(ENGINE_FILES)" TMPDIR=/tmp \
 	  yosys -q -l $(ENGINE_DIR)/logs/synth.yosys.log -c flow/synth.tcl
 
 $(ENGINE_DIR)/stamps/floorplan.sha: $(ENGINE_DIR)/synth.v FORCE
@@ -169,14 +161,14 @@ engine: engine_place engine_image engine_abstract
 # TOP
 
 $(TOP_DIR)/stamps/synth.sha: $(TECH_DIR)/cells.tcl FORCE
-	@test -n "$(BASE_TOP_FILES)" || { echo "no RTL for yvec_top" >&2; exit 1; }
-	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(BASE_TOP_FILES) $(BASE_ENGINE_FILES) $(TECH_SHARED) \
-	  -- "$(TOOLS)" "PERIOD=$(SYNTH_PERIOD_NS)" "FILES=$(BASE_TOP_FILES)" "ENGINE=$(BASE_ENGINE_FILES)"
+	@test -n "$(TOP_FILES)" || { echo "no RTL for yvec_top" >&2; exit 1; }
+	@$(STAMP) $@ flow/synth.tcl flow/abc.script $(TOP_FILES) $(ENGINE_FILES) $(TECH_SHARED) \
+	  -- "$(TOOLS)" "PERIOD=$(SYNTH_PERIOD_NS)" "FILES=$(TOP_FILES)" "ENGINE=$(ENGINE_FILES)"
 
 $(TOP_DIR)/synth.v: $(TOP_DIR)/stamps/synth.sha
 	@$(RUN) synth $(TOP_DIR) $@ $(TOP_DIR)/synth_stat.txt -- \
 	  env $(STAGE_ENV) LEVEL=yvec_top LEVEL_DIR=$(TOP_DIR) LANES=7 SYNTH_PERIOD_NS=$(SYNTH_PERIOD_NS) \
-	  RTL_FILES="$(BASE_TOP_FILES)" ENGINE_RTL_FILES="$(BASE_ENGINE_FILES)" TMPDIR=/tmp \
+	  RTL_FILES="$(TOP_FILES)" ENGINE_RTL_FILES="$(ENGINE_FILES)" TMPDIR=/tmp \
 	  yosys -q -l $(TOP_DIR)/logs/synth.yosys.log -c flow/synth.tcl
 
 TOP_ENGINE = ENGINE_LEF=$(ENGINE_DIR)/yvec_engine.lef ENGINE_LIB_SLOW=$(ENGINE_DIR)/yvec_engine_slow.lib \
@@ -231,7 +223,6 @@ ci-flow: engine_place
 
 -include flow/engine_backend.mk
 -include flow/top_backend.mk
--include eco/eco.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
 

@@ -1,7 +1,6 @@
 package require json
 
 set level [lindex $argv 0]
-set variant [lindex $argv 1]
 set design designs/$level.json
 set files {}
 if {[file exists $design]} {
@@ -18,11 +17,6 @@ foreach pattern $patterns {
     exit 1
   }
   foreach path $matches {
-    # The release 1.2 base layout is built from the files kept under eco/base, in place of the
-    # design's files of the same name.
-    if {$variant eq "base" && [file exists eco/base/[file tail $path]]} {
-      set path eco/base/[file tail $path]
-    }
     if {[lsearch -exact $files $path] < 0} { lappend files $path }
   }
 }

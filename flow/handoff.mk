@@ -75,9 +75,8 @@ $(HANDOFF_DIR)/$(1)/views.txt: $(call handoff_files,$(1))
 	@cat $$@
 endef
 
-# Release 1.3 hands off the changed engine (eco/) and the top with it.
-$(eval $(call handoff_level,yvec_engine,$(ECO_DIR),))
-$(eval $(call handoff_level,yvec_top,$(TOP_ECO_DIR),$(ECO_DIR)/yvec_engine_CORNER.lib))
+$(eval $(call handoff_level,yvec_engine,$(ENGINE_DIR),))
+$(eval $(call handoff_level,yvec_top,$(TOP_DIR),$(ENGINE_DIR)/yvec_engine_CORNER.lib))
 
 handoff: $(HANDOFF_DIR)/yvec_engine/views.txt $(HANDOFF_DIR)/yvec_top/views.txt
 
@@ -90,7 +89,7 @@ HANDOFF_CHECK_DIR ?= $(HANDOFF_DIR)/check
 HANDOFF_TOLERANCE_NS ?= 0.100
 TOP_SIGNOFF_DIR ?= $(BUILD)/signoff/yvec_top
 
-handoff-check: $(call handoff_files,yvec_top) $(HANDOFF_DIR)/yvec_engine/yvec_engine.lef $(ECO_VIEWS) \
+handoff-check: $(call handoff_files,yvec_top) $(HANDOFF_DIR)/yvec_engine/yvec_engine.lef $(ENGINE_VIEWS) \
   scripts/read_top_views.tcl scripts/yvec_top_wrapper.v flow/handoff_flat.tcl flow/handoff_compare.py
 	@mkdir -p $(HANDOFF_CHECK_DIR)
 	@rm -f $(HANDOFF_CHECK_DIR)/*.tsv
@@ -98,9 +97,9 @@ handoff-check: $(call handoff_files,yvec_top) $(HANDOFF_DIR)/yvec_engine/yvec_en
 	  corner=$${pair%%:*}; name=$${pair#*:}; \
 	  $(call handoff_run,$(HANDOFF_CHECK_DIR)/model_$$corner.log,env CORNER=$$corner VIEWS_DIR=$(HANDOFF_DIR) \
 	    OUT=$(HANDOFF_CHECK_DIR)/model_$$corner.tsv $(HANDOFF_OPENROAD) scripts/read_top_views.tcl); \
-	  $(call handoff_run,$(HANDOFF_CHECK_DIR)/flat_$$corner.log,env TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(TOP_ECO_DIR) \
+	  $(call handoff_run,$(HANDOFF_CHECK_DIR)/flat_$$corner.log,env TECH_DIR=$(TECH_DIR) LEVEL_DIR=$(TOP_DIR) \
 	    CORNER=$$corner MODE=func SPEF=$(TOP_SIGNOFF_DIR)/parasitics/$$name.spef \
-	    MACRO_LIBS=$(ECO_DIR)/yvec_engine_CORNER.lib SIGNOFF_CONFIG=signoff/yvec_top.toml \
+	    MACRO_LIBS=$(ENGINE_DIR)/yvec_engine_CORNER.lib SIGNOFF_CONFIG=signoff/yvec_top.toml \
 	    SIGNOFF_CORNER=$$name SIGNOFF_ROLE=$$corner OUT=$(HANDOFF_CHECK_DIR)/flat_$$corner.tsv \
 	    $(HANDOFF_OPENROAD) flow/handoff_flat.tcl); \
 	done

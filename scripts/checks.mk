@@ -7,10 +7,9 @@ CHECKS_DIR := $(BUILD)/checks
 CELL_MODELS := $(CHECKS_DIR)/cells/sg13g2_stdcell.v
 CHECK_THREADS ?= 2
 
-# The checks read the released levels: the changed engine (eco/) and the top as it stands
-# with it. The base levels can be named instead, e.g. ENGINE_RELEASE_DIR=build/yvec_engine.
-ENGINE_RELEASE_DIR ?= $(BUILD)/yvec_engine_eco
-TOP_RELEASE_DIR ?= $(BUILD)/yvec_top_eco
+# The checks read the built levels. Another build can be named, e.g. ENGINE_RELEASE_DIR=other/yvec_engine.
+ENGINE_RELEASE_DIR ?= $(ENGINE_DIR)
+TOP_RELEASE_DIR ?= $(TOP_DIR)
 level_dir = $(if $(filter yvec_engine,$(1)),$(ENGINE_RELEASE_DIR),$(if $(filter yvec_top,$(1)),$(TOP_RELEASE_DIR),$(error LEVEL must be yvec_engine or yvec_top)))
 RELEASE_PATHS = NETLIST=$(call level_dir,$(LEVEL))/final.v LISTING=$(call level_dir,$(LEVEL))/reports/scan_chains.txt \
   ENGINE_NETLIST=$(ENGINE_RELEASE_DIR)/final.v ENGINE_LISTING=$(ENGINE_RELEASE_DIR)/reports/scan_chains.txt
@@ -35,7 +34,6 @@ flat-timing:
 	  TOP_SPEF=$(TOP_RELEASE_DIR)/final_CORNER.spef ENGINE_SPEF=$(ENGINE_RELEASE_DIR)/final_CORNER.spef \
 	  BUILD=$(BUILD) scripts/flat_timing.sh
 
-# The global-route checkpoint is the base level's: the change adds no global routing.
 correlation:
 	@FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb NOMINAL_SPEF=$(call level_dir,$(LEVEL))/final_typ.spef \
 	  SLOW_SPEF=$(call level_dir,$(LEVEL))/final_slow.spef BUILD=$(BUILD) python3 scripts/correlation.py $(LEVEL)
@@ -63,7 +61,10 @@ sram-access:
 	if grep -q '^BENCH PASS' $(CHECKS_DIR)/sram-access/run.log; then echo "sram-access: PASS"; \
 	else echo "sram-access: FAIL"; exit 1; fi
 
-# The testbench's saturate test on the release 1.2 RTL (the base files), which rounds ties up.
+# The testbench's saturate test on the release 1.2 RTL, which rounds ties up. Its accumulator is
+# kept under tests/release_1_2 and takes the place of the design's own.
+RELEASE_1_2_TOP_FILES = $(foreach file,$(TOP_FILES),$(if $(filter %/yvec_accumulate.sv,$(file)),tests/release_1_2/yvec_accumulate.sv,$(file)))
+
 # It must fail there: the target passes only on BENCH FAIL and prints the first misses.
 .PHONY: bench-on-base
 bench-on-base:
@@ -71,7 +72,7 @@ bench-on-base:
 	@mkdir -p $(CHECKS_DIR)/bench-on-base
 	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --Mdir $(CHECKS_DIR)/bench-on-base/obj --top-module yvec_tb -j 4 $(SRAM_MODELS) scripts/cell_models.v \
-	  $(BASE_TOP_FILES) tb/yvec_tb_pkg.sv tb/yvec_tb.sv > $(CHECKS_DIR)/bench-on-base/build.log 2>&1 \
+	  $(RELEASE_1_2_TOP_FILES) tb/yvec_tb_pkg.sv tb/yvec_tb.sv > $(CHECKS_DIR)/bench-on-base/build.log 2>&1 \
 	  || { tail -20 $(CHECKS_DIR)/bench-on-base/build.log; echo "bench-on-base: FAIL (no build)"; exit 1; }
 	@$(CHECKS_DIR)/bench-on-base/obj/Vyvec_tb +test=saturate +period_ns=7.5 > $(CHECKS_DIR)/bench-on-base/run.log 2>&1; \
 	grep -m 3 '^ERROR' $(CHECKS_DIR)/bench-on-base/run.log; grep -E '^BENCH' $(CHECKS_DIR)/bench-on-base/run.log | tail -1; \
@@ -91,7 +92,7 @@ antenna-view-probe:
 
 # The spare groups of a level's final database against the plan (the floorplan check, which
 # skips only the utilization target on a routed database). ECO_SPARES names a file that lists
-# the spares that a change under eco/ uses.
+# the spares that a metal-only change uses; with none, every spare must be tied and open.
 .PHONY: check-spares
 check-spares:
 	@$(if $(ECO_SPARES),ECO_SPARES=$(ECO_SPARES)) FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb $(OPENROAD) scripts/check_floorplan.tcl
@@ -126,7 +127,7 @@ pin-diode-layers:
 # Every check on both levels, in turn, with a count at the end.
 ENGINE_CHECK_GOALS := "sram-access" "bench-on-base" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_engine" \
-  "check-spares LEVEL=yvec_engine ECO_SPARES=$(ENGINE_RELEASE_DIR)/used_spares.txt" "pin-diode-layers LEVEL=yvec_engine"
+  "check-spares LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_engine"
 TOP_CHECK_GOALS := "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
   "correlation LEVEL=yvec_top" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
   "check-spares LEVEL=yvec_top" "clock-skew" "pin-diode-layers LEVEL=yvec_top"

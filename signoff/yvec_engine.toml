@@ -1,20 +1,10 @@
 include = "signoff/yvec_engine.limits.toml"
 design = "designs/yvec_engine.json"
 
-# Release 1.3 is the release 1.2 engine changed by metal and via layers only (eco/): the
-# synthesis is that of the new RTL, which equiv compares the changed layout with.
 [files]
-synth = "build/yvec_engine_eco/synth.v"
-odb = "build/yvec_engine_eco/final.odb"
-gds = "build/yvec_engine_eco/final.gds"
-
-[frozen]
-start = "build/yvec_engine/final.odb"
-keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
-# Held unchanged: every layer above Metal4. The new wiring is on Metal1 to Metal3, and touched
-# nets lose Metal4 and Via3 pieces of their base wiring.
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the rounding change reconnects placed spare cells, and only the touched nets' wiring on Metal1 to Metal4 changes"
+synth = "build/yvec_engine/synth.v"
+odb = "build/yvec_engine/final.odb"
+gds = "build/yvec_engine/final.gds"
 
 [[mode]]
 name = "func"

@@ -4,23 +4,15 @@ design = "designs/yvec_top.json"
 # reads all of it.
 patience = 4
 
-# Release 1.3 keeps the release 1.2 top whole: its database is the base's, copied, and its GDS
-# merges the changed engine, whose views it is timed with.
 [files]
 synth = "build/yvec_top/synth.v"
-odb = "build/yvec_top_eco/final.odb"
-gds = "build/yvec_top_eco/final.gds"
+odb = "build/yvec_top/final.odb"
+gds = "build/yvec_top/final.gds"
 
-[frozen]
-start = "build/yvec_top/final.odb"
-keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "the rounding change is inside the engine, and the top's own layout stays that of release 1.2"
-
-# The engine's views are the changed engine's. CI's early run takes the placed base engine's
-# with -D engine=build/yvec_engine.
+# The routed engine's views. CI's early run takes the same folder, where it holds the placed
+# engine's views.
 [vars]
-engine = "build/yvec_engine_eco"
+engine = "build/yvec_engine"
 
 [[macro]]
 name = "yvec_engine"
