@@ -258,3 +258,25 @@ proc check_input_pins_protected {} {
   if {[llength $bare] > 0} { error "input pins whose net has no diode: [join [lrange $bare 0 9] {, }]" }
   puts "pin diode check: every input pin's net has a diode"
 }
+
+# ENDPOINT SLACK
+# Setup slack of every endpoint that a clock captures, at one scene, from the parasitics that
+# are loaded. The correlation check compares the global-route stage's file with extraction.
+proc write_endpoint_slack {file clock scene} {
+  # An endpoint can head paths in more than one group (a max_delay exception beside its clock),
+  # and only its worst slack is kept.
+  set seen [dict create]
+  set handle [open $file w]
+  foreach path [find_timing_paths -path_delay max -scenes $scene -group_path_count 1000000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint -sort_by_slack] {
+    set capture [get_property $path endpoint_clock]
+    if {$capture eq "NULL" || $capture eq "" || [get_name $capture] ne $clock} { continue }
+    set pin [get_full_name [get_property $path endpoint]]
+    if {[dict exists $seen $pin]} { continue }
+    dict set seen $pin 1
+    puts $handle "$pin [format %.4f [get_property $path slack]]"
+  }
+  close $handle
+  if {[dict size $seen] == 0} { error "no $clock endpoint to write to $file" }
+  return [dict size $seen]
+}

@@ -31,7 +31,7 @@ $(ENGINE_DIR)/stamps/grt.sha: $(ENGINE_DIR)/06_cts.odb FORCE
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/07_grt.odb: $(ENGINE_DIR)/stamps/grt.sha
-	@$(RUN) grt $(ENGINE_DIR) $@ $(ENGINE_DIR)/reports/grt_timing.rpt -- \
+	@$(RUN) grt $(ENGINE_DIR) $@ $(ENGINE_DIR)/reports/grt_timing.rpt $(ENGINE_DIR)/reports/grt_slack.txt -- \
 	  env $(STAGE_ENV) LEVEL_DIR=$(ENGINE_DIR) SDC=$(ENGINE_SDC) $(OPENROAD) flow/engine_grt.tcl
 
 engine_grt: $(ENGINE_DIR)/07_grt.odb

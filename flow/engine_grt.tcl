@@ -83,6 +83,7 @@ check_macros
 # RESULT
 estimate_parasitics -global_routing
 record_slack $report "after repair (setup margin $setup_margin ns, hold margin $hold_margin ns)"
+puts "clk_core endpoints in grt_slack.txt: [write_endpoint_slack $level_dir/reports/grt_slack.txt clk_core slow]"
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded \
   -fields {slew capacitance fanout} -digits 3 >> $report
 report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 >> $report

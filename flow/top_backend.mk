@@ -32,7 +32,7 @@ $(TOP_DIR)/stamps/grt.sha: $(TOP_DIR)/06_cts.odb FORCE
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/07_grt.odb: $(TOP_DIR)/stamps/grt.sha
-	@$(RUN) grt $(TOP_DIR) $@ $(TOP_DIR)/reports/grt_timing.rpt -- \
+	@$(RUN) grt $(TOP_DIR) $@ $(TOP_DIR)/reports/grt_timing.rpt $(TOP_DIR)/reports/grt_slack.txt -- \
 	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_grt.tcl
 
 top_grt: $(TOP_DIR)/07_grt.odb

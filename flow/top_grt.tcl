@@ -189,6 +189,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 lappend summary [slack_line "antennas repaired"]
 lappend summary [clock_pin_slew]
+puts "clk_core endpoints in grt_slack.txt: [write_endpoint_slack $level_dir/reports/grt_slack.txt clk_core slow]"
 
 # The diodes must have followed their nets through every repair.
 set bare {}

@@ -38,6 +38,28 @@ correlation:
 	@FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb NOMINAL_SPEF=$(call level_dir,$(LEVEL))/final_typ.spef \
 	  SLOW_SPEF=$(call level_dir,$(LEVEL))/final_slow.spef BUILD=$(BUILD) python3 scripts/correlation.py $(LEVEL)
 
+# For the run record: the slack difference at the check's 200 endpoints split by net and grouped
+# by cause, both sides timed in the global-route stage's scenes and constraints.
+.PHONY: correlation-split
+correlation-split:
+	@BUILD=$(BUILD) GLOBAL_ODB=$(call level_dir,$(LEVEL))/07_grt.odb FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb \
+	  python3 scripts/correlation_split.py $(LEVEL)
+
+# Each of the check's new items on a bad input: the top's TopMetal1 resistors scaled by a known
+# factor in a copy of the extracted parasitics, and one endpoint's global-route slack raised
+# past the stage's margin. Each probe passes only if the check reads the error and fails.
+.PHONY: rc-probe margin-probe
+rc-probe:
+	@FINAL_ODB=$(TOP_RELEASE_DIR)/final.odb NOMINAL_SPEF=$(TOP_RELEASE_DIR)/final_typ.spef \
+	  SLOW_SPEF=$(TOP_RELEASE_DIR)/final_slow.spef BUILD=$(BUILD) WORK=$(CHECKS_DIR)/rc-probe \
+	  python3 scripts/rc_probe.py yvec_top
+
+margin-probe:
+	@FINAL_ODB=$(call level_dir,$(LEVEL))/final.odb NOMINAL_SPEF=$(call level_dir,$(LEVEL))/final_typ.spef \
+	  SLOW_SPEF=$(call level_dir,$(LEVEL))/final_slow.spef GLOBAL_SLACK=$(call level_dir,$(LEVEL))/reports/grt_slack.txt \
+	  EXTRACTED_SLACK=$(CHECKS_DIR)/correlation-$(LEVEL)/slack_extracted.txt BUILD=$(BUILD) \
+	  WORK=$(CHECKS_DIR)/margin-probe-$(LEVEL) python3 scripts/margin_probe.py $(LEVEL)
+
 # The worst setup paths at the slow corner and hold paths at the fast one, in func mode and
 # timed as sign-off times them, for a run record.
 .PHONY: path-excerpts
@@ -126,10 +148,11 @@ pin-diode-layers:
 
 # Every check on both levels, in turn, with a count at the end.
 ENGINE_CHECK_GOALS := "sram-access" "bench-on-base" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
-  "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "antenna-strict LEVEL=yvec_engine" \
+  "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "margin-probe LEVEL=yvec_engine" \
+  "antenna-strict LEVEL=yvec_engine" \
   "check-spares LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_engine"
 TOP_CHECK_GOALS := "scan-flush LEVEL=yvec_top" "reset-xcheck LEVEL=yvec_top" "flat-timing" \
-  "correlation LEVEL=yvec_top" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
+  "correlation LEVEL=yvec_top" "margin-probe LEVEL=yvec_top" "rc-probe" "antenna-strict LEVEL=yvec_top" "antenna-view-probe" \
   "check-spares LEVEL=yvec_top" "clock-skew" "pin-diode-layers LEVEL=yvec_top"
 CHECK_GOALS := $(ENGINE_CHECK_GOALS) $(TOP_CHECK_GOALS)
 
