@@ -50,7 +50,7 @@ ENGINE_COMMON := flow/common.tcl flow/spares.tcl flow/spare_plan.tcl $(TECH_SHAR
 TOP_COMMON := flow/common.tcl flow/spares.tcl flow/spare_plan.tcl $(TECH_SHARED) $(TECH_DIR)/rc_yvec_top.tcl
 STAGE_ENV = THREADS=$(THREADS) TECH_DIR=$(TECH_DIR) FLOW_DIR=flow
 
-.PHONY: all tech rc-wiring engine top ci-flow FORCE \
+.PHONY: all tech rc-wiring rc-measured engine top ci-flow FORCE \
   engine_synth engine_floorplan engine_pdn engine_place engine_image engine_abstract \
   top_synth top_floorplan top_pdn top_place top_image clean_flow \
   ci signoff check-floorplan-engine check-floorplan-top reset-paths handoff
@@ -63,7 +63,7 @@ all: engine top
 # TECHNOLOGY
 
 $(TECH_DIR)/stamps/tech.sha: FORCE
-	@$(STAMP) $@ flow/tech.tcl flow/rc_wiring.tcl $(KIT_FILES) -- "$(TOOLS)"
+	@$(STAMP) $@ flow/tech.tcl flow/rc_wiring.tcl flow/rc_measured.tcl $(KIT_FILES) -- "$(TOOLS)"
 
 $(TECH_DIR)/cells.tcl: $(TECH_DIR)/stamps/tech.sha
 	@$(RUN) tech $(TECH_DIR) $(TECH_FILES) -- \
@@ -85,6 +85,19 @@ rc-wiring: $(ENGINE_DIR)/final.odb $(TOP_DIR)/final.odb
 	    >> $(BUILD)/wiring/rc_wiring.tcl || exit 1; \
 	done
 	cp $(BUILD)/wiring/rc_wiring.tcl flow/rc_wiring.tcl
+
+# The capacitance of each routed layer as the correlation check measured it, resistor by
+# resistor, on both levels of routed runs. It is committed, and remade only on request from the
+# check's figures of the runs named, e.g. RC_MEASURED_RUNS="r19 r20" with RC_MEASURED_DIRS
+# holding each run's build folder in the same order.
+RC_MEASURED_RUNS ?= $(error name the runs of the correlation figures, e.g. RC_MEASURED_RUNS="r19 r20")
+RC_MEASURED_DIRS ?= $(error name each run's build folder, e.g. RC_MEASURED_DIRS="/var/cache/r19 build")
+rc_measured_tables = $(subst $(eval) ,$(comma),$(foreach dir,$(RC_MEASURED_DIRS),$(dir)/checks/correlation-$(1)/wire_rc.tsv))
+comma := ,
+rc-measured:
+	python3 scripts/rc_measured.py "$(RC_MEASURED_RUNS)" yvec_engine=$(call rc_measured_tables,yvec_engine) \
+	  yvec_top=$(call rc_measured_tables,yvec_top) > $(BUILD)/rc_measured.tcl
+	cp $(BUILD)/rc_measured.tcl flow/rc_measured.tcl
 
 # ENGINE
 

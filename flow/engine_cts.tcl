@@ -170,9 +170,10 @@ record_slack $report "after the tree, before repair"
 repair_design -slew_margin 20 -max_wire_length $max_wire_length
 
 # TIMING REPAIR
-# Setup keeps 0.75 ns of margin, the drift of the worst slack from here to global route
-# (+0.699 to -0.051 ns on the 682 um engine).
-set setup_margin 0.75
+# Setup keeps 0.65 ns. At the 200 worst endpoints the placement estimate read setup up to
+# 0.523 ns better than extraction (r19, 0.515 ns in r20), and the margin covers that with about
+# 0.1 ns to spare.
+set setup_margin 0.65
 set hold_margin 0.05
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -23,6 +23,11 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
 # GLOBAL ROUTE
+# The estimate joins each pin to the centre of its routing cell, and the router takes the pin
+# from the detailed router's access point rather than from the middle of its shape. On r20's
+# checkpoint that put 11 fewer of the 200 worst endpoints over the correlation target.
+pin_access
+
 # global_route stops the stage if any overflow is left. The usage table of each layer goes to
 # congestion.txt, and overflowing cells, if any, to congestion.rpt for the GUI.
 tee -file $level_dir/reports/congestion.txt {
@@ -58,11 +63,12 @@ close $file
 
 # REPAIR ON ROUTED PARASITICS
 # The router follows every change, so only the nets that repair touched are routed again.
-# Setup keeps 0.45 ns because at the 200 worst endpoints extraction came out up to 0.425 ns
-# worse than the global-route estimate (r10, the ctl_pending registers; 0.221 ns in r07).
-# Hold at the SRAM data pins loses about 0.05 ns from here to extraction at the fast corner,
-# so hold keeps 0.1 ns.
-set setup_margin 0.45
+# Setup keeps 0.3 ns. At the 200 worst endpoints this stage's estimate read setup at most
+# 0.169 ns better than extraction (r20's checkpoint routed again with the pin access points and
+# the measured layer capacitance; 0.040 ns as built in r20, 0.020 ns in r19), and the margin
+# covers that with 0.1 ns to spare. Hold at the SRAM data pins loses about 0.05 ns from here to
+# extraction at the fast corner, so hold keeps 0.1 ns.
+set setup_margin 0.3
 set hold_margin 0.1
 global_route -start_incremental
 repair_design -slew_margin 20 -max_wire_length $max_wire_length

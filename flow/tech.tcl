@@ -99,6 +99,7 @@ close $tracks
 # is the mean over them, weighted by those shares. The crossing wires of a pattern cover the
 # victim by the measured share of each layer below and above.
 source [file join [file dirname [info script]] rc_wiring.tcl]
+source [file join [file dirname [info script]] rc_measured.tcl]
 set rc_length 100.0
 set rc_neighbours 3
 set rc_distances {1 2 3 none}
@@ -284,6 +285,14 @@ foreach level {yvec_engine yvec_top} {
     }
     if {abs($total_weight - 1.0) > 0.01} { error "neighbour shares of $name ($level) sum to $total_weight" }
     set femtofarad [expr {$femtofarad / $total_weight}]
+
+    # A layer measured on a routed run takes its capacitance from there. On the engine's Metal2
+    # the pattern read 9.7% above what extraction gives the routed wire (r19).
+    if {[dict exists $rc_measured $level $name]} {
+      set pattern $femtofarad
+      set femtofarad [dict get $rc_measured $level $name capacitance_ff_um]
+      puts [format "rc %-11s %-10s pattern %7.4f fF/um, measured %7.4f fF/um" $level $name $pattern $femtofarad]
+    }
     dict set layer_rc $name [list $ohm $femtofarad]
     puts [format "rc %-11s %-10s %7.4f ohm/um %7.4f fF/um" $level $name $ohm $femtofarad]
 

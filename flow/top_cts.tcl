@@ -365,8 +365,9 @@ foreach net [$block getNets] {
 if {[llength $wide] > 0} { error "clock nets over a fanout of 8: [join [lrange $wide 0 9] {, }]" }
 
 # TIMING REPAIR
-# Setup keeps 0.6 ns, the drift of the worst slack from here to global route (+1.167 to
-# +0.558 ns). Hold is repaired at the fast corner with a margin that covers the change to
+# Setup keeps 0.65 ns. At the 200 worst endpoints the placement estimate read setup up to
+# 0.507 ns better than extraction (r20, 0.286 ns in r19), and the margin covers that with about
+# 0.1 ns to spare. Hold is repaired at the fast corner with a margin that covers the change to
 # extracted parasitics.
 # The wire from each pin to its port buffer is kept as it is. Hold repair would otherwise put
 # its delay cells at the pin, in the full buffer strip at the die edge, rather than in the
@@ -376,7 +377,7 @@ foreach bterm [$block getBTerms] {
   if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} { $net setDoNotTouch 1 }
 }
 puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 30 -cap_margin 20]"
-repair_timing -setup -setup_margin 0.6 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.65 -skip_buffer_removal
 lappend summary [slack_line "setup repaired"]
 repair_timing -hold -hold_margin 0.1 -skip_buffer_removal
 lappend summary [slack_line "hold repaired"]

@@ -141,6 +141,10 @@ proc congested_edges {report} {
   close $handle
   return $count
 }
+# The estimate joins each pin to the centre of its routing cell, and the router takes the pin
+# from the detailed router's access point rather than from the middle of its shape (r20's
+# checkpoint: 85 of the 200 worst endpoints over the correlation target, against 153 without).
+pin_access
 global_route -congestion_iterations 10 -verbose -congestion_report_file $level_dir/reports/grt_congestion.rpt
 set first_edges [congested_edges $level_dir/reports/grt_congestion.rpt]
 
@@ -155,14 +159,15 @@ set summary [list [slack_line "global route"]]
 # REPAIR ON GLOBAL-ROUTE PARASITICS
 # Long nets of the output merge still carry up to 60% more load once routed than their global
 # routes give, with the layer figures within 3% of extraction. Slew and capacitance keep 40%
-# of margin for that. Setup keeps 0.7 ns: at the 200 worst endpoints extraction came out at
-# most 0.673 ns worse than this estimate.
+# of margin for that. Setup keeps 0.3 ns. At the 200 worst endpoints this estimate read setup
+# at most 0.179 ns better than extraction (r20's checkpoint routed again with the pin access
+# points; 0.099 ns in r19, none in r20 as built), and the margin covers that with 0.1 ns to spare.
 global_route -start_incremental
 puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 40 -cap_margin 40]"
 # Timing repair leaves the channel nets alone too. Within the incremental route each new cell
 # is legalized at once, and one midway along a channel has no site within reach.
 set held [hold_channel_nets]
-repair_timing -setup -setup_margin 0.7 -skip_buffer_removal
+repair_timing -setup -setup_margin 0.3 -skip_buffer_removal
 repair_timing -hold -hold_margin 0.08 -skip_buffer_removal
 foreach net $held { $net setDoNotTouch 0 }
 protect_engine_loads
