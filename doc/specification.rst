@@ -331,7 +331,7 @@ The spread of clock arrivals over the top's own ``clk_core`` registers at the
 slow corner is held to 0.35 ns, measured after extraction by
 ``scripts/clock_skew.tcl`` (``make clock-skew``).
 
-Two rules keep the branches of ``clk_core`` together:
+Three rules keep the branches of ``clk_core`` together:
 
 - The spare flip-flops stand on the spare grid over the whole height of the
   spine, and the ungated registers stand in its middle. On one register tree
@@ -351,6 +351,11 @@ Two rules keep the branches of ``clk_core`` together:
   no engine pin is below; a branch that comes early by more than 0.06 ns gains
   an ``sg13g2_buf_16`` ahead of it. The engines' own clock paths are not
   changed.
+- The tree stage applies that rule on placement parasitics, and routing moves
+  the gated branches earlier (by up to 0.21 ns in r19). The clock stage
+  (``flow/top_clock.tcl``) therefore applies it again after detailed routing,
+  on extracted parasitics. Each round routes its edits and extracts again, and
+  hold is repaired at the fast corner afterwards with a margin of 0.08 ns.
 
 A tight spread costs hold buffers at the inputs. The input ports' budgets
 count from the register nearest the mean arrival, and the 5% derates count

@@ -7,6 +7,24 @@
 # edge: a branch that comes late loses delay buffers above it, where every branch below them
 # is late by at least the buffer's delay and no engine is below; a branch that comes early
 # gains a buffer ahead of it. The engines' own clock paths are not changed.
+# The tree stage aligns on placement parasitics. Routing moved the gated branches by up to
+# 0.21 ns in release 1.3, so the clock stage aligns them again on extracted parasitics.
+set align_tolerance 0.04
+set align_early 0.06
+
+# An engine's registers see the arrival at its clk_core pin plus the insertion delay of its
+# own tree, which its timing model gives as the clock tree path of that pin.
+proc insertion_delay {lib_file kind} {
+  set handle [open $lib_file]
+  set text [read $handle]
+  close $handle
+  set start [string first "timing_type : ${kind}_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> value]} {
+    error "$lib_file gives no $kind clock tree path"
+  }
+  return $value
+}
+
 proc align_input {inst} {
   return [$inst findITerm [expr {[[$inst getMaster] getName] in $::cells_clock_gates ? "CLK" : "A"}]]
 }
@@ -57,6 +75,17 @@ proc align_branch {iterm} {
   }
 }
 
+# The clock pins of the top's own clk_core registers.
+proc align_registers {} {
+  set registers {}
+  foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
+    if {[string match u_engine* [get_full_name $pin]]} { continue }
+    lappend registers [sta::sta_to_db_pin $pin]
+  }
+  if {[llength $registers] < 2} { error "found [llength $registers] clk_core registers" }
+  return $registers
+}
+
 proc align_branches {registers} {
   set span {}
   set pins {}
@@ -78,29 +107,36 @@ proc align_branches {registers} {
   return $result
 }
 
-set align_tolerance 0.04
-set align_early 0.06
-set engine_insertion [insertion_delay $::env(ENGINE_LIB_SLOW) max]
-set align_registers {}
-foreach pin [all_registers -clock clk_core -edge_triggered -clock_pins] {
-  if {[string match u_engine* [get_full_name $pin]]} { continue }
-  lappend align_registers [sta::sta_to_db_pin $pin]
+proc align_edge {insertion} {
+  return [expr {[tcl::mathop::+ {*}[lmap name {u_engine0 u_engine1 u_engine2 u_engine3} {
+    get_property [get_pins $name/clk_core] arrival_max_rise}]] / 4.0 + $insertion}]
 }
-set removed 0
-set inserted 0
-for {set round 1} {$round <= 60} {incr round} {
-  estimate_parasitics -placement
-  set edge [expr {[tcl::mathop::+ {*}[lmap name {u_engine0 u_engine1 u_engine2 u_engine3} {
-    get_property [get_pins $name/clk_core] arrival_max_rise}]] / 4.0 + $engine_insertion}]
-  set branches [align_branches $align_registers]
-  if {$round == 1} {
-    dict for {branch values} $branches {
-      puts [format "branch before alignment %-45s middle %.3f (%.3f to %.3f), engines' edge %.3f" $branch {*}[lrange $values 0 2] $edge]
-    }
+
+proc align_spread {branches} {
+  set low [tcl::mathfunc::min {*}[lmap {branch values} $branches {lindex $values 1}]]
+  set high [tcl::mathfunc::max {*}[lmap {branch values} $branches {lindex $values 2}]]
+  return [list [expr {$high - $low}] $low $high]
+}
+
+proc align_report {label branches edge} {
+  set lines {}
+  dict for {branch values} $branches {
+    lappend lines [format "branch %s %-45s middle %.3f (%.3f to %.3f), engines' edge %.3f, %+.3f" \
+      $label $branch {*}[lrange $values 0 2] $edge [expr {[lindex $values 0] - $edge}]]
   }
-  # The delay buffer whose removal leaves every branch below it least early.
-  set best {}
-  set best_margin -1
+  lappend lines [format "register spread %s %.3f ns (%.3f to %.3f)" $label {*}[align_spread $branches]]
+  puts [join $lines "\n"]
+  return $lines
+}
+
+# One round of edits from one measurement: delay buffers removed where that leaves every branch
+# below them early by no more than the tolerance, otherwise a buffer ahead of each branch that
+# comes early. At most `limit` buffers go in a round, the best first, and no two of them share
+# a net, because each one's delay and fanout were measured on the netlist before the round.
+# Returns the counts, the nets whose pins changed and the new buffers.
+proc align_round {branches edge limit} {
+  set block [ord::get_db_block]
+  set candidates {}
   foreach inst [$block getInsts] {
     if {![string match delaybuf_* [$inst getName]]} { continue }
     set input [align_input $inst]
@@ -108,40 +144,68 @@ for {set round 1} {$round <= 60} {incr round} {
     if {[$output getNet] == "NULL"} { continue }
     lassign [align_below $input] below engine
     if {$engine || [llength $below] == 0} { continue }
-    set delay [expr {[align_arrival $output] - [align_arrival $input]}]
-    set margin -1e9
-    foreach branch $below {
-      if {![dict exists $branches $branch]} { continue }
-      set margin [expr {max($margin, [lindex [dict get $branches $branch] 0] - $edge - $delay)}]
-    }
     set fanout [expr {[llength [input_loads [$input getNet]]] + [llength [input_loads [$output getNet]]] - 1}]
-    if {$margin >= -$align_tolerance && $fanout <= 8 && $margin > $best_margin} {
-      set best $inst
-      set best_margin $margin
+    if {$fanout > 8} { continue }
+    lappend candidates [list $inst [expr {[align_arrival $output] - [align_arrival $input]}] $below]
+  }
+
+  # The delay buffer whose removal leaves every branch below it least early, then the next one
+  # on the middles that the removals so far leave.
+  set middles [dict map {branch values} $branches { lindex $values 0 }]
+  set removals {}
+  set used {}
+  while {[llength $removals] < $limit} {
+    set best {}
+    set best_margin -1
+    foreach candidate $candidates {
+      lassign $candidate inst delay below
+      if {$inst in $removals || [[align_input $inst] getNet] in $used || [[align_output $inst] getNet] in $used} { continue }
+      set margin -1e9
+      foreach branch $below {
+        if {![dict exists $middles $branch]} { continue }
+        set margin [expr {max($margin, [dict get $middles $branch] - $edge - $delay)}]
+      }
+      if {$margin >= -$::align_tolerance && $margin > $best_margin} {
+        set best $candidate
+        set best_margin $margin
+      }
+    }
+    if {$best == {}} { break }
+    lassign $best inst delay below
+    lappend removals $inst
+    lappend used [[align_input $inst] getNet] [[align_output $inst] getNet]
+    foreach branch $below {
+      if {[dict exists $middles $branch]} { dict set middles $branch [expr {[dict get $middles $branch] - $delay}] }
     }
   }
-  if {$best != {}} {
-    set input_net [[align_input $best] getNet]
-    set output_net [[align_output $best] getNet]
+
+  set changed {}
+  set buffers {}
+  foreach inst $removals {
+    set input_net [[align_input $inst] getNet]
+    set output_net [[align_output $inst] getNet]
     foreach load [input_loads $output_net] {
       $load disconnect
       $load connect $input_net
     }
-    odb::dbInst_destroy $best
+    odb::dbInst_destroy $inst
     odb::dbNet_destroy $output_net
-    incr removed
-    continue
+    lappend changed $input_net
   }
-  # Otherwise a buffer ahead of each branch that comes early.
-  set early 0
+  if {[llength $removals] > 0} { return [list [llength $removals] 0 $changed $buffers] }
+
+  # The tree stage's buffers keep their names, so the numbers carry on after theirs.
+  set number 0
   dict for {branch values} $branches {
     lassign $values middle low high pin
-    if {$middle >= $edge - $align_early} { continue }
-    incr inserted
-    incr early
+    if {$middle >= $edge - $::align_early} { continue }
+    incr number
+    while {[$block findInst clkbuf_align_$number] != "NULL" || [$block findNet clknet_align_$number] != "NULL"} {
+      incr number
+    }
     set net [$pin getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_align_$inserted]
-    set buffer_net [odb::dbNet_create $block clknet_align_$inserted]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] clkbuf_align_$number]
+    set buffer_net [odb::dbNet_create $block clknet_align_$number]
     $buffer_net setSigType CLOCK
     $pin disconnect
     $pin connect $buffer_net
@@ -150,15 +214,32 @@ for {set round 1} {$round <= 60} {incr round} {
     lassign [pin_centre $pin] x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+    lappend changed $net
+    lappend buffers $buffer
   }
-  if {$early == 0} { break }
+  return [list 0 [llength $buffers] $changed $buffers]
 }
-estimate_parasitics -placement
-set branches [align_branches $align_registers]
-dict for {branch values} $branches {
-  puts [format "branch aligned %-45s middle %.3f (%.3f to %.3f), engines' edge %.3f" $branch {*}[lrange $values 0 2] $edge]
+
+# Tree stage: one removal a round on placement parasitics, as the loop was first tuned.
+proc align_clock_branches {} {
+  set registers [align_registers]
+  set insertion [insertion_delay $::env(ENGINE_LIB_SLOW) max]
+  set removed 0
+  set inserted 0
+  for {set round 1} {$round <= 60} {incr round} {
+    estimate_parasitics -placement
+    set edge [align_edge $insertion]
+    set branches [align_branches $registers]
+    if {$round == 1} { align_report "before alignment" $branches $edge }
+    lassign [align_round $branches $edge 1] round_removed round_inserted
+    incr removed $round_removed
+    incr inserted $round_inserted
+    if {$round_removed + $round_inserted == 0} { break }
+  }
+  estimate_parasitics -placement
+  align_report aligned [align_branches $registers] [align_edge $insertion]
+  puts "branch alignment: $removed delay buffers removed, $inserted buffers inserted, $round rounds"
+  global_connect
+  clear_channels
+  detailed_placement
 }
-puts "branch alignment: $removed delay buffers removed, $inserted buffers inserted, $round rounds"
-global_connect
-clear_channels
-detailed_placement

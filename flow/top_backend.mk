@@ -1,4 +1,4 @@
-.PHONY: top_scan top_cts top_grt top_route top_eco top_antenna_eco top_final top_gds top_final_image top_backend top_signoff \
+.PHONY: top_scan top_cts top_grt top_route top_clock top_eco top_antenna_eco top_final top_gds top_final_image top_backend top_signoff \
   top_power_sources
 
 # SCAN
@@ -49,10 +49,22 @@ $(TOP_DIR)/08_route.odb: $(TOP_DIR)/stamps/route.sha
 
 top_route: $(TOP_DIR)/08_route.odb
 
+# CLOCK BRANCHES ON EXTRACTED PARASITICS
+
+$(TOP_DIR)/stamps/clock.sha: $(TOP_DIR)/08_route.odb FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_clock.tcl flow/top_clock_extract.tcl flow/branch_align.tcl flow/top_procs.tcl \
+	  $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) -- "$(TOOLS)" "THREADS=$(THREADS)"
+
+$(TOP_DIR)/08_clock.odb: $(TOP_DIR)/stamps/clock.sha
+	@$(RUN) clock $(TOP_DIR) $@ $(TOP_DIR)/reports/clock.txt -- \
+	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) SDC=$(TOP_SDC) $(OPENROAD) flow/top_clock.tcl
+
+top_clock: $(TOP_DIR)/08_clock.odb
+
 # ANTENNA ECO ON THE ROUTED DATABASE
 
-$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/08_route.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_eco.tcl $(TOP_DIR)/08_route.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+$(TOP_DIR)/stamps/eco.sha: $(TOP_DIR)/08_clock.odb FORCE
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_eco.tcl $(TOP_DIR)/08_clock.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/08_eco.odb: $(TOP_DIR)/stamps/eco.sha

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/top_procs.tcl
+source $::env(FLOW_DIR)/branch_align.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
@@ -93,14 +94,6 @@ clock_tree_synthesis -buf_list $cells_clock_buffers -root_buf sg13g2_buf_16 -tre
 # Where a gated group stands in a narrow strip, the builder skips the short middle levels and
 # one buffer drives 16 leaf buffers. Each extra group of 8 loads, taken in order along the
 # strip, moves to a copy of that buffer on the same input, so the branch keeps its depth.
-proc input_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "INPUT"} { lappend loads $iterm }
-  }
-  return $loads
-}
-
 set copies 0
 foreach inst [$block getInsts] {
   if {[lsearch -exact $cells_clock_buffers [[$inst getMaster] getName]] < 0} { continue }
@@ -152,23 +145,12 @@ puts "clock buffers copied to keep a fanout of 8: $copies"
 # Chains hung below the branch driver clocked their registers two to four buffers late, and
 # release 1.1 lost 0.63 ns of setup slack to it on the path from last_grant[1] of the output
 # merge to the spare words.
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 # The far loads' chain replaces tree levels instead of adding to them. It starts on the
 # branch net from which the chain's repeaters bring the loads to the same number of cells
 # as the other registers of their branch, so they keep the builder's balance. The branch net
 # must keep a fanout of 8, and a chain never passes a clock gate. Where no branch net
 # qualifies, the chain starts on the highest one found and the loads come late.
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
-  }
-  return NULL
-}
-
 proc parent_net {net} {
   set driver [net_driver $net]
   if {$driver == "NULL" || [[[$driver getInst] getMaster] getName] ni $::cells_clock_buffers} { return NULL }
@@ -320,19 +302,7 @@ report_clock_skew -setup -digits 3 > $level_dir/reports/cts_skew.rpt
 report_clock_skew -hold -digits 3 >> $level_dir/reports/cts_skew.rpt
 
 # ENGINE ALIGNMENT
-# An engine's registers see the arrival at its clk_core pin plus the insertion delay of its
-# own tree, which its timing model gives as the clock tree path of that pin.
-proc insertion_delay {lib_file kind} {
-  set handle [open $lib_file]
-  set text [read $handle]
-  close $handle
-  set start [string first "timing_type : ${kind}_clock_tree_path" $text]
-  if {$start < 0 || ![regexp -start $start {cell_rise\(scalar\)\s*.\s*values\("([0-9.]+)"\)} $text -> value]} {
-    error "$lib_file gives no $kind clock tree path"
-  }
-  return $value
-}
-source $::env(FLOW_DIR)/branch_align.tcl
+align_clock_branches
 read_sdc $::env(SDC)
 estimate_parasitics -placement
 set file [open $level_dir/reports/cts_latency.rpt w]
@@ -356,13 +326,7 @@ proc slack_line {label} {
 set summary [list [slack_line "tree built"]]
 
 # CLOCK NET FANOUT
-set wide {}
-foreach net [$block getNets] {
-  if {[$net getSigType] != "CLOCK"} { continue }
-  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
-  if {$loads > 8} { lappend wide "[$net getName] ($loads)" }
-}
-if {[llength $wide] > 0} { error "clock nets over a fanout of 8: [join [lrange $wide 0 9] {, }]" }
+check_clock_fanout
 
 # TIMING REPAIR
 # Setup keeps 0.65 ns. At the 200 worst endpoints the placement estimate read setup up to

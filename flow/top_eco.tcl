@@ -2,7 +2,7 @@ source $::env(FLOW_DIR)/common.tcl
 
 read_views [list $::env(ENGINE_LEF)]
 read_corners [dict create slow $::env(ENGINE_LIB_SLOW) fast $::env(ENGINE_LIB_FAST)]
-read_db $level_dir/08_route.odb
+read_db $level_dir/08_clock.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_timing_setup

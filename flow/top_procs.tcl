@@ -69,3 +69,38 @@ proc repair_design_by_channel {args} {
   repair_design {*}$args
   return [llength $held]
 }
+
+# CLOCK NETLIST
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] == "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+
+proc pin_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc check_clock_fanout {} {
+  set wide {}
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] != "CLOCK"} { continue }
+    incr count
+    set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+    if {$loads > 8} { lappend wide "[$net getName] ($loads)" }
+  }
+  if {$count == 0} { error "no clock nets to check the fanout of" }
+  if {[llength $wide] > 0} { error "clock nets over a fanout of 8: [join [lrange $wide 0 9] {, }]" }
+  puts "clock fanout check: $count clock nets, none over 8 loads"
+}
