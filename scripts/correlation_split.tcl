@@ -44,6 +44,11 @@ proc note_nets {text} {
   }
 }
 
+proc pin_exists {name} {
+  return [expr {[get_pins -quiet $name] ne "" || [get_ports -quiet $name] ne ""}]
+}
+set later_pins 0
+
 set output [open $work/paths.txt w]
 set handle [open $::env(ENDPOINT_LIST)]
 foreach pin [split [string trim [read $handle]] "\n"] {
@@ -58,13 +63,19 @@ if {[info exists ::env(THROUGH_LIST)] && [file exists $::env(THROUGH_LIST)]} {
   foreach line [split [string trim [read $handle]] "\n"] {
     set words [split $line "\t"]
     set pin [lindex $words 0]
+    # Cells added after global route (the top's clock stage) are not in this database. A path
+    # that starts at one is left unsplit, and a pin of one is left out of the throughs.
+    if {![pin_exists [lindex $words 1]]} { continue }
     set arguments [list -from [lindex $words 1] -to $pin]
-    foreach through [lrange $words 2 end] { lappend arguments -through $through }
+    foreach through [lrange $words 2 end] {
+      if {[pin_exists $through]} { lappend arguments -through $through } else { incr ::later_pins }
+    }
     set text [path_json $arguments]
     note_nets $text
     puts $output "PATH forced $pin\n$text\nEND"
   }
   close $handle
+  puts "pins added after global route, left out of the throughs: $later_pins"
 }
 close $output
 
