@@ -6,7 +6,8 @@ working concrete cases through it and recomputing its budgets. Only faults shown
 with a failing case were recorded. A second review of the fixed plan added S1 to
 S5, the review of the spare-cell plan of release 1.2 added E1 to E5, and the
 review of the release 1.3 plan (rounding half to even as a metal-only change)
-added F1 to F5. Each
+added F1 to F5, and the review of the release 1.4 plan (the correlation targets
+at their causes, on a full build) added G1 to G6. Each
 finding led to a change of the plan, and no requirement was eased. A later
 change of the architecture gets the same review and adds its rows here.
 
@@ -265,6 +266,67 @@ Findings
      - The project's database checks read the changed engine, and the spare
        check lists the spares that the change uses.
      - ``make check-spares LEVEL=yvec_engine`` on the changed engine
+   * - G1
+     - The check's global-route slack was not the flow's. Its global task read
+       one Liberty file without corners, so the slow scene's capacitance scale
+       of 1.12 in the level's RC file never applied, and it timed with the
+       sign-off SDC. Every figure compared an estimate that the flow never
+       repairs on with an extraction at 1.12 times the capacitance.
+     - high
+     - The global-route stage writes the slow setup slack of every
+       ``clk_core`` endpoint from its last estimate, in its own scenes and
+       flow SDC (``reports/grt_slack.txt``), and the check reads that file.
+       r19 was measured again before any cause was named.
+     - ``make correlation`` on r19 with both measurements side by side
+       (``doc/correlation.rst``), and on r20 and r21
+   * - G2
+     - A scale on the flow's side cannot test an RC measurement, since the
+       reading follows it exactly, and no net of the top is dominated by
+       TopMetal1 (about 26 ohm over the die height against 320 ohm a net).
+     - high
+     - Each layer is measured on the resistors that extraction makes of its
+       own shapes, with an interval from the spread between nets. The known
+       error goes into a copy of the extracted parasitics, on the TopMetal1
+       resistors only.
+     - ``make rc-probe``: TopMetal1 resistors times 1.10 read 1.1000 within
+       0.0005%, no other layer moves, and the check fails (r19, r21)
+   * - G3
+     - A mixed estimate written to SPEF and read back cannot drive the flow's
+       repair, since ``estimate_parasitics`` has only ``-placement`` and
+       ``-global_routing`` and the resizer estimates every net it changes from
+       its own source.
+     - high
+     - An attempt counts only if the global-route repair acts on it with the
+       installed tools. Candidates out of reach are recorded with the reason.
+     - The attempts in ``doc/correlation.rst`` and the run records r20 and
+       r21
+   * - G4
+     - The margin item counted only endpoints that fail after extraction, so
+       it could not fail on a layout that signs off. An optimism of 600 ps
+       against a 0.45 ns margin passed.
+     - high
+     - The item fails when the largest optimism of global route at the 200
+       worst endpoints exceeds the stage's setup margin, and the margins are
+       derived from that figure.
+     - ``make margin-probe``: one endpoint raised 0.1 ns past the margin fails
+       the item (r19, r21)
+   * - G5
+     - The README of release 1.3 opened with "signed off" while the
+       correlation targets failed at both levels.
+     - high
+     - Until every target holds, the README's opening paragraph says that
+       the design is not signed off and names each missed target with its
+       best figure.
+     - README of release 1.4
+   * - G6
+     - The RC miss was described for both levels, where only the top missed
+       by the old measurement. A clock alignment after routing changes cells,
+       which then need routing and hold repair.
+     - low
+     - The wording names the top. The alignment on extracted parasitics is a
+       stage after detailed routing, which routes its own changes and repairs
+       hold before the antenna stages.
+     - Clock spread and fast hold of the top in r21
 
 Found sound
 -----------

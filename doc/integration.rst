@@ -549,8 +549,21 @@ section Release 1.3 change). For the chip this means:
 The masks that change are the engine's Metal1 to Metal4 and Via1 to Via3, and
 with the engines placed inside it, the same layers of ``yvec_top``.
 
+Release 1.4
+-----------
+
+Release 1.4 has the function of release 1.3, built whole from its RTL. Ports,
+clocks, modes, port budgets, the outline, the engine's pins and the power
+grid are those of release 1.3, but every view of both levels is new: the GDS
+on every layer, the netlists, the SPEF, the Liberty views and the LEF
+abstracts (same pins and shapes, new antenna figures and pin order). The top
+gains a clock stage after detailed routing, which aligns the branches of
+``clk_core`` on extracted parasitics, so the spread of the top's register
+clock arrivals is 0.237 ns against 0.348 ns in release 1.3 (r21). A chip
+that took the release 1.3 views must take all of them again.
+
 Views and corners
------------------
+------------------
 
 ``make handoff`` collects the views of both levels into
 ``build/handoff/yvec_top/`` and ``build/handoff/yvec_engine/``.
@@ -593,7 +606,8 @@ Notes on the views:
 - ``make handoff-check`` reads the top's LEF and Liberty views in a fresh
   session, links a wrapper of ``yvec_top`` and compares the port slack of each
   clock with the flat top timed as the sign-off times it, within 100 ps. It
-  passed 42 of 42 comparisons in the release run r19.
+  passed 42 of 42 comparisons in the release run r19 and in the development
+  run r21 of release 1.4.
 
 Status
 ------
@@ -611,3 +625,9 @@ top, with the frozen check passing at both levels. ``signoff run --release``
 passed at both levels, and so did the strict antenna deck and
 ``make handoff-check`` (42 of 42 comparisons). The correlation check still
 fails at both levels.
+
+Release 1.4 is not signed off. In its development run r21 both levels give
+``SIGNOFF PASS`` and ``make handoff-check`` passes (42 of 42 comparisons),
+but the global-route slack target of the correlation check misses at both
+levels, as listed under Open items in "Yeoville-VEC". Its release run from a
+clean checkout is still to be made.

@@ -359,3 +359,43 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 283,052 cells
+   * - r20
+     - d41cf67 (development, release 1.4)
+     - yvec_engine
+     - GDS; correlation measured (90 of 200 over, 746 ps)
+     - +0.908
+     - 0
+     - +0.077
+     - 0
+     - 0
+     - 783,792 die
+   * - r20
+     - d41cf67 (development, release 1.4)
+     - yvec_top
+     - GDS; correlation measured (33 of 200 over, 415 ps); clock spread 0.237 ns
+     - +1.049
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 3,930,077 die
+   * - r21
+     - 363bddd (development, release 1.4)
+     - yvec_engine
+     - sign-off pass; checks 9 of 10 (correlation: 91 over, 752 ps)
+     - +0.718
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 783,792 die; 317,095 cells
+   * - r21
+     - cf9964b (development, release 1.4)
+     - yvec_top
+     - sign-off pass; handoff-check 42 of 42; checks 10 of 11 (correlation: 20 over, 383 ps); clock spread 0.237 ns
+     - +0.857
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 3,930,077 die; 287,289 cells

@@ -1,30 +1,30 @@
 name,figure,value
 yvec_engine,bench_latency_cycles,45
 yvec_engine,bench_vector_interval_cycles,32.25
-yvec_engine,cell_area_um2,318665
+yvec_engine,cell_area_um2,317095
 yvec_engine,core_area_um2,762592
 yvec_engine,die_area_um2,783792
 yvec_engine,excepted_endpoints,0
 yvec_engine,exceptions,2
-yvec_engine,hold_slack_ns,0.063829
+yvec_engine,hold_slack_ns,0.066624
 yvec_engine,period_ns,7.5
-yvec_engine,power_mw,24.8934
-yvec_engine,setup_slack_ns,0.7701
+yvec_engine,power_mw,24.6519
+yvec_engine,setup_slack_ns,0.718056
 yvec_engine,synth_cells,16142
 yvec_engine,timed_endpoints,14442
-yvec_engine,wire_length_um,838176
+yvec_engine,wire_length_um,840447
 yvec_top,bench_latency_cycles,45
 yvec_top,bench_vector_interval_cycles,32.25
-yvec_top,cell_area_um2,283052
+yvec_top,cell_area_um2,287288
 yvec_top,core_area_um2,3.93008e+06
 yvec_top,die_area_um2,3.93008e+06
-yvec_top,excepted_endpoints,2142
+yvec_top,excepted_endpoints,2152
 yvec_top,exceptions,16
-yvec_top,hold_slack_ns,0.076275
+yvec_top,hold_slack_ns,0.076241
 yvec_top,max_delays_ns,7.5
 yvec_top,period_ns,7.5
-yvec_top,power_mw,117.616
-yvec_top,setup_slack_ns,0.992281
+yvec_top,power_mw,116.957
+yvec_top,setup_slack_ns,0.856936
 yvec_top,synth_cells,5442
-yvec_top,timed_endpoints,11789
-yvec_top,wire_length_um,1.79154e+06
+yvec_top,timed_endpoints,11794
+yvec_top,wire_length_um,1.7905e+06
