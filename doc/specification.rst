@@ -1190,6 +1190,10 @@ Release 1.3 rounds ties to the even neighbour (see RTL freeze). It is made on
 the routed release 1.2 engine by metal and via layers only, with the spare
 cells above. The top's own layout does not change.
 
+Release 1.4 builds that function whole from the RTL, and the stage below, its
+make targets and files under ``eco/`` are retired. This section describes
+release 1.3 as built from its commit, 076679f.
+
 **Base.** The base is the release 1.2 layout of both levels. The layout stages
 are those of release 1.2 and read the release 1.2 function: their file list is
 the design's, with ``eco/base/yvec_accumulate.sv`` (the release 1.2 file) in
