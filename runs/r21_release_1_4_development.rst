@@ -225,6 +225,12 @@ Other figures (r21)
      - pass; 100% lines and branches; 93.3% (control 95%)
      - pass; 100% lines and branches; 100% (control 100%)
 
+CI
+--
+
+``ci: 9 passed, 0 failed`` on a clean clone with an empty HOME and THREADS=4,
+on commit c184bac (469 s) and on e9ea75b (546 s).
+
 Not run or open
 ---------------
 
