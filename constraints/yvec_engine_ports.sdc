@@ -18,7 +18,7 @@ set outside [at_mean_arrival clk_core]
 # millimetre of Metal4 and Metal5, so it gets a third of the 7.5 ns period (2.5 ns) on either
 # side and the engine keeps 5 ns. The reset copy comes from a spine register as well.
 set spine_budget 2.5
-set spine_inputs [get_ports {rst_core_n vec_in_valid vec_in_data* vec_in_first vec_out_ready tap_cmd_*}]
+set spine_inputs [get_ports {rst_core_n vec_in_valid vec_in_data* vec_in_first vec_in_backlog* vec_out_ready tap_cmd_*}]
 set spine_outputs [get_ports {vec_in_ready vec_out_valid vec_out_data* vec_out_first tap_rsp_* ctl_*}]
 set_input_delay {*}$outside -max $spine_budget $spine_inputs
 set_input_delay {*}$outside -min 0.0 $spine_inputs

@@ -36,6 +36,13 @@ set_max_delay $crossing_bound -ignore_clock_latency -from $command_registers -to
 # The command is stable when captured and has no hold check.
 set_false_path -hold -from $command_registers -to [get_clocks clk_core]
 
+# The ring side reports its flush done, after a core reset, through a two-stage synchronizer.
+set flush_done_register [get_cells u_ring_node.flush_done_reg]
+set flush_sync [get_pins u_ring_node.u_receiver.u_flush_sync.stage1_reg/D]
+set_max_delay $crossing_bound -ignore_clock_latency -from $flush_done_register -to $flush_sync
+# No hold check into a synchronizer.
+set_false_path -hold -from $flush_done_register -to $flush_sync
+
 # OUTCOMES, CLK_CORE TO CLK_RING
 set acknowledge_register [get_cells u_ring_node.acknowledge_reg]
 set acknowledge_sync [get_pins u_ring_node.u_queue.u_acknowledge_sync.stage1_reg/D]

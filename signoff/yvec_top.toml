@@ -72,7 +72,7 @@ scheme = "reset"
 from = ["rst_core_n"]
 to = ["u_ring_node.u_core_reset_sync.stage1_reg", "u_ring_node.u_core_reset_sync.stage2_reg"]
 modes = ["func"]
-reason = "the core-in-reset flag comes from the ring node's own reset synchronizer on clk_ring, which asserts as soon as the core pin falls (setting CORE_RESET_FLAG and CORE_IN_RESET) and releases two ring cycles after it"
+reason = "the ring node's own reset synchronizer on clk_ring asserts as soon as the core pin falls and sets CORE_RESET_FLAG, and releases two ring cycles after the pin rises. The flag and the synchronizer's output are each sampled by one clk_ring flop, and only those flops feed the replies, CONTROL and the queue"
 
 [[crossing]]
 scheme = "reset"
@@ -82,8 +82,8 @@ reason = "each reset pin is asserted asynchronously and released through a two-s
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.request_reg", "u_ring_node.acknowledge_reg"]
-reason = "request (clk_ring to clk_core) and acknowledge (clk_core to clk_ring) of the four-phase command handshake, each through a two-stage synchronizer"
+from = ["u_ring_node.request_reg", "u_ring_node.acknowledge_reg", "u_ring_node.flush_done_reg"]
+reason = "request (clk_ring to clk_core) and acknowledge (clk_core to clk_ring) of the four-phase command handshake, and the ring side's flush done after a core reset (clk_ring to clk_core), each through a two-stage synchronizer"
 
 [[crossing]]
 scheme = "qualified"

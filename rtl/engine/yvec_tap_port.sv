@@ -19,6 +19,9 @@ module yvec_tap_port #(
   output logic                   ctl_pending_valid,
   output logic [2:0]             ctl_pending_set,
   input  logic                   issue_active,
+  input  logic [1:0]             vec_in_backlog,
+  input  logic                   vec_in_valid,
+  input  logic                   holding_valid,
   input  logic                   vector_start,
   input  logic                   vector_first,
   output logic                   command_waiting,
@@ -61,6 +64,9 @@ module yvec_tap_port #(
   logic [4:0]  position;
   logic [WORD_BITS-1:0] word;
 
+  logic [2:0]  vectors_waiting;
+  logic [2:0]  hold_off;         // vectors that must start before the pending set can go live
+  logic        pending_due;
   logic        start_switch;
   logic        live_valid_after_start;
   logic [2:0]  live_set_after_start;
@@ -127,13 +133,31 @@ module yvec_tap_port #(
   assign access_lane = 3'(position % 5'(LANES));
   assign access_data = command_data;
 
+  // SWITCH ORDER
+  // A switch must not reach vectors that were accepted before it and still wait upstream, in
+  // the holding register, on vec_in or in the top's skid buffer. Those are counted when the
+  // switch executes, and the pending set waits until that many vectors have started.
+  assign vectors_waiting = 3'(vec_in_backlog) + 3'(vec_in_valid) + 3'(holding_valid & ~vector_start);
+
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      hold_off <= '0;
+    end else if (switch_now) begin
+      hold_off <= vectors_waiting;
+    end else if (vector_start & (hold_off != 3'd0)) begin
+      hold_off <= hold_off - 3'd1;
+    end
+  end
+
+  assign pending_due = ctl_pending_valid & (hold_off == 3'd0);
+
   // TAP SETS
   // A vector start in the serve cycle is applied first, so the switch command acts on the
   // sets that later vectors see and never on the vector that starts with it.
-  assign vector_live = ctl_live_valid | (vector_first & ctl_pending_valid);
-  assign vector_set = (vector_first & ctl_pending_valid) ? ctl_pending_set : ctl_live_set;
+  assign vector_live = ctl_live_valid | (vector_first & pending_due);
+  assign vector_set = (vector_first & pending_due) ? ctl_pending_set : ctl_live_set;
 
-  assign start_switch = vector_start & vector_first & ctl_pending_valid;
+  assign start_switch = vector_start & vector_first & pending_due;
   assign live_valid_after_start = ctl_live_valid | start_switch;
   assign live_set_after_start = start_switch ? ctl_pending_set : ctl_live_set;
   assign switch_now = serve & (command_op == OP_SWITCH) & ~bad_address;

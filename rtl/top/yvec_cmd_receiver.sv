@@ -4,6 +4,7 @@ module yvec_cmd_receiver (
   input  logic        rst_core_n,
   input  logic        request,
   input  logic [26:0] request_command,
+  input  logic        flush_done,
   output logic        acknowledge,
   output logic [18:0] acknowledge_outcome,
   output logic        issue,
@@ -23,8 +24,10 @@ module yvec_cmd_receiver (
   localparam logic [1:0] OP_STATUS = 2'd3;
 
   logic [1:0]  state;
+  logic        unlocked;       // ring side seen flushed since the core reset
   logic        armed;          // request seen low since the last capture
   logic        request_seen;
+  logic        flush_seen;
   logic        capture;
   logic        complete;
   logic        abandoned;
@@ -45,6 +48,21 @@ module yvec_cmd_receiver (
     .q     (request_seen)
   );
 
+  // FLUSH SYNCHRONIZER
+  // A short core reset can end before the ring side has seen it, and a request raised in that
+  // time belongs to a command that the flush will end as CORE_RESET. The receiver is armed
+  // again only after the ring side reports its flush done, which it does once the request is
+  // withdrawn.
+  yvec_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b0)
+  ) u_flush_sync (
+    .clk   (clk_core),
+    .rst_n (rst_core_n),
+    .d     (flush_done),
+    .q     (flush_seen)
+  );
+
   // HANDSHAKE
   assign op = command[26:25];
   assign capture = (state == STATE_IDLE) & armed & request_seen;
@@ -58,11 +76,15 @@ module yvec_cmd_receiver (
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       state <= STATE_IDLE;
+      unlocked <= 1'b0;
       armed <= 1'b0;
       acknowledge <= 1'b0;
       command <= 27'd0;
     end else begin
-      if (!request_seen) begin
+      if (flush_seen) begin
+        unlocked <= 1'b1;
+      end
+      if (unlocked & ~request_seen) begin
         armed <= 1'b1;
       end else if (capture) begin
         armed <= 1'b0;

@@ -11,7 +11,8 @@ module yvec_input_dist (
   output logic [3:0]   vec_in_valid,
   input  logic [3:0]   vec_in_ready,
   output logic [127:0] vec_in_data,
-  output logic         vec_in_first
+  output logic         vec_in_first,
+  output logic [3:0][1:0] vec_in_backlog
 );
 
   logic              push;
@@ -79,6 +80,20 @@ module yvec_input_dist (
       end
       count <= count_next;
       s_axis_tready <= (count_next != 2'd2);
+    end
+  end
+
+  // BACKLOG BY BAND
+  // Each engine counts its band's beats in the skid buffer when a switch executes, so that
+  // the switch never reaches a vector accepted before it.
+  always_ff @(posedge clk_core or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      vec_in_backlog <= '0;
+    end else begin
+      for (int band = 0; band < 4; band++) begin
+        vec_in_backlog[band] <= vec_in_backlog[band] + 2'(push & (s_axis_tid == 2'(band)))
+                              - 2'(pop & (entry_band[read_pointer] == 2'(band)));
+      end
     end
   end
 

@@ -35,6 +35,7 @@ module yvec_ring_node (
   logic         retire;
   logic [3:0]   retire_mask;
   logic         flush;
+  logic         flush_done;
   logic [7:0]   next_sequence;
   logic [2:0]   unretired;
   logic         next_free;
@@ -76,6 +77,8 @@ module yvec_ring_node (
     .retire         (retire),
     .retire_mask    (retire_mask),
     .flush          (flush),
+    .flush_done     (flush_done),
+    .request        (request),
     .next_sequence  (next_sequence),
     .unretired      (unretired),
     .next_free      (next_free),
@@ -106,6 +109,7 @@ module yvec_ring_node (
     .rst_core_n          (rst_core_n),
     .request             (request),
     .request_command     (request_command),
+    .flush_done          (flush_done),
     .acknowledge         (acknowledge),
     .acknowledge_outcome (acknowledge_outcome),
     .issue               (issue),

@@ -14,6 +14,8 @@ module yvec_ring_port (
   output logic         retire,
   output logic [3:0]   retire_mask,
   output logic         flush,
+  output logic         flush_done,
+  input  logic         request,
   input  logic [7:0]   next_sequence,
   input  logic [2:0]   unretired,
   input  logic         next_free,
@@ -57,6 +59,7 @@ module yvec_ring_port (
   logic        command_reply;   // the word just sent answers a command
   logic        core_reset_flag;
   logic        flag_set_n;
+  logic        core_down;       // core pin seen low at the last edge
   logic [31:0] scratch;
 
   logic        header_word;
@@ -119,7 +122,7 @@ module yvec_ring_port (
   always_comb begin
     case (address)
       ADDR_ID:       register_value = NODE_ID;
-      ADDR_CONTROL:  register_value = {30'd0, ~core_running, core_reset_flag};
+      ADDR_CONTROL:  register_value = {30'd0, core_down & flush, flush};
       ADDR_QUEUE:    register_value = {21'd0, unretired, next_sequence};
       ADDR_OUTCOME0,
       ADDR_OUTCOME1,
@@ -143,8 +146,8 @@ module yvec_ring_port (
   end
 
   // CORE RESET FLAG
-  // The ring view of the core pin sets the flag asynchronously, so commands are refused from
-  // the moment the pin falls. The ring reset shares the same set input.
+  // The ring view of the core pin sets the flag asynchronously, so that a pulse shorter than
+  // a ring period is never missed. The ring reset shares the same set input.
   assign flag_set_n = rst_ring_n & core_running;
 
   always_ff @(posedge clk_ring or negedge flag_set_n) begin
@@ -155,13 +158,27 @@ module yvec_ring_port (
     end
   end
 
-  // Flush and sender work from one flop that samples the flag. The flag rises asynchronously,
-  // and several flops taking it directly could disagree at that edge.
+  // Everything else reads the flag and the pin through these flops, because the flag rises
+  // asynchronously and several flops taking it directly could disagree at that edge. Both
+  // flops can also disagree with each other there, so CORE_IN_RESET reads as set only with
+  // the flag.
   always_ff @(posedge clk_ring or negedge rst_ring_n) begin
     if (!rst_ring_n) begin
       flush <= 1'b1;
+      core_down <= 1'b0;
     end else begin
       flush <= core_reset_flag;
+      core_down <= ~core_running;
+    end
+  end
+
+  // The core side of the handshake stays closed after its reset until it sees this, so it
+  // never takes a request that was raised before the flush withdrew it.
+  always_ff @(posedge clk_ring or negedge rst_ring_n) begin
+    if (!rst_ring_n) begin
+      flush_done <= 1'b0;
+    end else begin
+      flush_done <= flush & ~request;
     end
   end
 
@@ -170,7 +187,7 @@ module yvec_ring_port (
                     | (op == OP_ENGINE_STATUS);
 
   always_comb begin
-    if (core_reset_flag) begin
+    if (flush) begin
       command_code = CODE_CORE_RESET;
     end else if (!next_free) begin
       command_code = CODE_BUSY;
@@ -215,8 +232,6 @@ module yvec_ring_port (
 
   // COMMIT
   // A command is queued one edge after its reply leaves, and only if that reply reads QUEUED.
-  // The code bits can disagree at the edge where the flag rises, and deciding from the sent
-  // word keeps the queue consistent with what the processor saw.
   assign commit = command_reply & (ring_out_data[31:28] == CODE_QUEUED);
 
   always_comb begin

@@ -44,6 +44,7 @@ module yvec_top (
   logic [3:0]        vec_in_ready;
   logic [127:0]      vec_in_data;
   logic              vec_in_first;
+  logic [3:0][1:0]   vec_in_backlog;
   logic [3:0]        vec_out_valid;
   logic [3:0]        vec_out_ready;
   logic [3:0][127:0] vec_out_data;
@@ -116,8 +117,9 @@ module yvec_top (
     .s_axis_tuser  (s_axis_tuser),
     .vec_in_valid  (vec_in_valid),
     .vec_in_ready  (vec_in_ready),
-    .vec_in_data   (vec_in_data),
-    .vec_in_first  (vec_in_first)
+    .vec_in_data    (vec_in_data),
+    .vec_in_first   (vec_in_first),
+    .vec_in_backlog (vec_in_backlog)
   );
 
   // engines, one per band
@@ -132,6 +134,7 @@ module yvec_top (
     .vec_in_ready      (vec_in_ready[0]),
     .vec_in_data       (vec_in_data),
     .vec_in_first      (vec_in_first),
+    .vec_in_backlog    (vec_in_backlog[0]),
     .vec_out_valid     (vec_out_valid[0]),
     .vec_out_ready     (vec_out_ready[0]),
     .vec_out_data      (vec_out_data[0]),
@@ -163,6 +166,7 @@ module yvec_top (
     .vec_in_ready      (vec_in_ready[1]),
     .vec_in_data       (vec_in_data),
     .vec_in_first      (vec_in_first),
+    .vec_in_backlog    (vec_in_backlog[1]),
     .vec_out_valid     (vec_out_valid[1]),
     .vec_out_ready     (vec_out_ready[1]),
     .vec_out_data      (vec_out_data[1]),
@@ -194,6 +198,7 @@ module yvec_top (
     .vec_in_ready      (vec_in_ready[2]),
     .vec_in_data       (vec_in_data),
     .vec_in_first      (vec_in_first),
+    .vec_in_backlog    (vec_in_backlog[2]),
     .vec_out_valid     (vec_out_valid[2]),
     .vec_out_ready     (vec_out_ready[2]),
     .vec_out_data      (vec_out_data[2]),
@@ -225,6 +230,7 @@ module yvec_top (
     .vec_in_ready      (vec_in_ready[3]),
     .vec_in_data       (vec_in_data),
     .vec_in_first      (vec_in_first),
+    .vec_in_backlog    (vec_in_backlog[3]),
     .vec_out_valid     (vec_out_valid[3]),
     .vec_out_ready     (vec_out_ready[3]),
     .vec_out_data      (vec_out_data[3]),
