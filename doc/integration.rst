@@ -192,8 +192,9 @@ Each domain can be reset alone while the others run.
    * - ``rst_core_n``
      - ``s_axis_tready`` falls as the pin falls. The engines enter reset two to
        three ``clk_core`` edges later, so ``clk_core`` must run during a core
-       reset. The ring node sets ``CORE_RESET_FLAG`` at once and ends every
-       queued command with ``CORE_RESET``.
+       reset. The ring node sets ``CORE_RESET_FLAG`` at once, refuses tap
+       commands from the third ``clk_ring`` edge on and ends every queued
+       command with ``CORE_RESET``.
      - The core domain leaves reset on the second ``clk_core`` edge after the
        pin rises (one edge later if the release falls close to an edge), and
        ``s_axis_tready`` rises on the next edge. The engines leave reset two

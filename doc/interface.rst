@@ -64,7 +64,8 @@ Each domain can be reset alone. The table gives what a reset of one domain does.
      - The ring node sets ``CORE_RESET_FLAG`` as soon as the pin falls, flushes
        its queue (every queued or sent command ends with result
        ``CORE_RESET``) and refuses tap commands until the flag is cleared by a
-       ring write. The feed-through is not affected.
+       ring write (see `Register ring`_ for the first refused reply). The
+       feed-through is not affected.
    * - ``rst_ring_n``
      - The node forwards no word while the reset is asserted. Afterwards it
        drops every incoming word until one with ``ring_in_sof`` high, which it
@@ -82,7 +83,10 @@ A port whose logic is in reset accepts no transfer. The crossing between
 of reset, so a reset of either side can drop a command but never change one.
 After a reset of either side, neither side starts a new handshake until it has
 seen the other side's handshake signal low through its synchronizer, so a
-command whose acknowledge was lost is never executed again.
+command whose acknowledge was lost is never executed again. After a core reset
+the core side also waits until the ring side reports, through a synchronizer,
+that it has flushed its queue and withdrawn its request. A request raised before
+the ring side saw the reset is therefore never taken, however short the pulse.
 
 Top-level ports
 ---------------
@@ -315,9 +319,12 @@ by the engine.
 * A switch to set ``s`` makes ``s`` pending, replacing a pending set if there is
   one. A switch to the live set cancels the pending switch.
 * At each vector start the engine checks the vector's ``first`` flag (from
-  ``s_axis_tuser``). If it is set and a switch is pending, the pending set
-  becomes live and no set is pending, and this vector and every later vector
-  use the new set. All 32 reads of a vector use one set.
+  ``s_axis_tuser``). The pending set becomes live at the start of the first
+  vector with the flag set that was accepted on ``s_axis`` at or after the
+  ``clk_core`` edge at which the switch executed. That vector and every later
+  vector use the new set, and no set is pending. A vector accepted earlier uses
+  the live set even when it starts after the switch. All 32 reads of a vector
+  use one set.
 * A switch or write that executes in a cycle takes effect for vector starts in
   later cycles. A vector with ``s_axis_tuser`` high that is accepted after the
   outcome of its band's switch reads ``DONE`` is switched. One accepted before
@@ -410,10 +417,16 @@ the tap of ``TAP_WRITE``. The reply word returns the register value for
      - refused, the outcome entry for the next sequence number is in use
    * - 4
      - ``CORE_RESET``
-     - refused, the core is in reset or ``CORE_RESET_FLAG`` is set
+     - refused, ``CORE_RESET_FLAG`` is set
    * - 5
      - ``BAD_OP``
      - refused, unknown ``OP``
+
+The node reads ``CORE_RESET_FLAG`` and the core reset through one
+``clk_ring`` register each, so every reply word is loaded from registers. A
+reply that leaves the node at the third ``clk_ring`` edge after ``rst_core_n``
+falls, or later, reads ``CORE_RESET`` until the flag is cleared. A reply that
+leaves at the first or second edge may read either code.
 
 Commands (ops 3 to 6) are queued in order and executed one at a time in the
 core domain. Sequence number ``s`` uses outcome entry ``s mod 4``. A command is
@@ -435,7 +448,8 @@ until the processor retires it and at most four commands are outstanding.
      - ``CONTROL``
      - R, W1C
      - bit 0 ``CORE_RESET_FLAG`` (a write of 1 clears it while the core is out
-       of reset), bit 1 ``CORE_IN_RESET`` (read only)
+       of reset), bit 1 ``CORE_IN_RESET`` (read only, reads 1 only with bit 0
+       set, and 0 from the fifth ``clk_ring`` edge after the pin rises)
    * - 0x02
      - ``QUEUE``
      - R
@@ -461,7 +475,8 @@ until the processor retires it and at most four commands are outstanding.
 
 ``RESULT`` is 0 ``OK``, 1 ``REFUSED_LIVE``, 2 ``REFUSED_PENDING``,
 3 ``BAD_ADDRESS`` or 4 ``CORE_RESET``. A command ended by ``CORE_RESET`` may or
-may not have executed before the reset, so the processor repeats it. ``DATA``
+may not have executed before the reset, and never executes after it, so the
+processor repeats it. ``DATA``
 is the tap of ``TAP_READ``, sign-extended to 16 bits, and for
 ``ENGINE_STATUS`` bit 7 live valid, bits 6:4 live set, bit 3 pending valid and
 bits 2:0 pending set. A set field whose valid bit is low holds the last set
@@ -510,6 +525,11 @@ valid per engine and a shared tap bus with one command valid per engine.
      - in
      - 128, 1
      - vector and its symbol-start flag
+   * - ``vec_in_backlog``
+     - in
+     - 2
+     - number of this engine's vectors accepted upstream and not yet offered
+       on ``vec_in`` (0 to 2), counted when a switch executes
    * - ``vec_out_valid``, ``vec_out_ready``
      - out, in
      - 1, 1

@@ -166,6 +166,15 @@ live, one can be loading and one pending, and the rest are held ready to switch
 at a symbol boundary. The live and pending sets belong to the engine, in the
 core domain, and a switch request travels in order with the tap accesses.
 
+A switch can execute while vectors of its band that were accepted before it
+still wait, up to two in the skid buffer, one in the distribution register and
+one in the holding register. The input distribution counts each band's beats
+in the skid buffer in a register (``vec_in_backlog``). When a switch executes,
+the tap port loads a count (``hold_off``) with that backlog, the offered beat
+and a held vector that does not start in that cycle, and counts it down at each
+vector start. The pending set goes live only at a symbol start after the count
+reaches zero, so it never reaches a vector accepted before the switch.
+
 SRAM access
 ~~~~~~~~~~~
 
@@ -234,15 +243,31 @@ The ring node has a ring side on ``clk_ring`` and a core side on ``clk_core``.
   reset of either side, each side stays closed until it has seen the other
   side's handshake signal low through its synchronizer. A request that the core
   has already acknowledged is then not executed twice.
+- Short core resets. A core-reset pulse can end before the ring side has seen
+  it, and the sender can raise a request in that time. The ring side therefore
+  registers ``flush_done`` (flush high and request low), and the receiver stays
+  closed after its reset until ``flush_done`` has come through its own
+  two-stage ``yvec_sync``. It arms only on a low request seen after that. The
+  core side sees ``flush_done`` about six ``clk_core`` cycles (45 ns) after the
+  pin rises. The flag cannot be cleared before the ring side's synchronizer of
+  the pin has released, so ``flush_done`` stays high until at least the fifth
+  ``clk_ring`` edge after the pin rises (160 ns), and the core side always sees
+  it.
 - Core side. The receiver drives the registered tap bus (one ``tap_cmd_valid``
   per engine and shared fields), waits for the engine's ``tap_rsp_valid`` and
   returns the result with the acknowledge. ``ENGINE_STATUS`` is answered from
   the registered ``ctl_*`` pins of the addressed engine.
 - Core reset flag. ``rst_core_n`` enters the ring domain through a
   ``yvec_reset_sync`` on ``clk_ring`` and sets ``CORE_RESET_FLAG``
-  asynchronously, so commands are refused from the moment the pin falls. When
-  the flag rises every waiting entry ends with ``CORE_RESET``. A ring reset sets
-  the flag too, and only a ring write clears it.
+  asynchronously, so a pulse shorter than a ring period is never missed. One
+  flop (``flush``) samples the flag and one (``core_down``) the synchronizer's
+  output, and the replies, ``CONTROL``, the queue and the sender read only
+  these, because several flops taking an asynchronous signal could disagree at
+  one edge. A reply leaving at the third ``clk_ring`` edge after the pin falls
+  therefore reads ``CORE_RESET``, and ``CORE_IN_RESET`` reads as
+  ``core_down`` and ``flush`` together. When ``flush`` rises every waiting
+  entry ends with ``CORE_RESET``. A ring reset sets the flag too, and only a
+  ring write clears it.
 - Frame recovery. After a ring reset the node drops every word until one with
   ``sof``. An unfinished frame is dropped without execution when a new ``sof``
   arrives.
@@ -290,8 +315,11 @@ common wrappers.
        and is bypassed by ``test_mode``
    * - ``rst_core_n`` pin
      - ``clk_ring``
-     - ``yvec_reset_sync``, read as ``CORE_IN_RESET`` and setting
-       ``CORE_RESET_FLAG``
+     - ``yvec_reset_sync`` setting ``CORE_RESET_FLAG``, with the flag and the
+       synchronizer each sampled by one flop
+   * - flush done
+     - ``clk_core``
+     - ``yvec_sync``, reset to 0
    * - command request
      - ``clk_core``
      - ``yvec_sync``, reset to 1
@@ -1315,3 +1343,12 @@ tie test on bits 10:0 of the total gates bit 0 of the shifted total at the
 output of ``u_accumulate``, so it reaches only the in-range data input of the
 bit-0 saturation. The change is made by metal and via layers on the release
 1.2 layout (see Release 1.3 change).
+
+Commit 5585f72 changes the RTL of both levels after freeze, because three rules
+of "Yeoville-VEC interface" failed: a switch reached a symbol-start vector
+accepted before it (section Tap memory and tap sets), a command ended by
+``CORE_RESET`` could execute after a short core reset (section Clocks and
+resets), and reply bits were loaded from asynchronous sources (section Register
+ring). The first two fail the testbench's ``switch_order`` and ``core_pulse``
+tests on the earlier RTL. The third cannot be seen in simulation and was found
+in the RTL. Both levels are laid out anew.
