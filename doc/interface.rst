@@ -332,7 +332,8 @@ by the engine.
 * Each band switches at its own next symbol start, so bands can switch one
   symbol apart. ``ENGINE_STATUS`` gives each band's live and pending sets.
 * An address outside the memory (disturber 7, or set 4 to 7 at 5 or 6 lanes)
-  gives ``BAD_ADDRESS`` and changes nothing. So does ``tap_cmd_op`` 3.
+  gives ``BAD_ADDRESS`` and changes nothing, even when the set is live or
+  pending. So does ``tap_cmd_op`` 3.
 * A command served in the same cycle as a vector start that makes the pending
   set live is judged against the sets before that start, so a write to the set
   going live is refused as ``REFUSED_PENDING``.
@@ -391,6 +392,9 @@ executed. The node acts on a frame only when its reply word arrives.
      - ``ADDR``
      - register address, for ops 1 and 2
 
+A field that an op does not use is ignored, and so are bits 31:12 of the data
+word of a ``TAP_WRITE``.
+
 A header with ``SERVED`` low and ``HOP`` zero addresses this node. The node
 forwards it with ``SERVED`` set, forwards the data word unchanged and replaces
 the reply word. A header with ``SERVED`` low and ``HOP`` above zero is forwarded
@@ -421,6 +425,10 @@ the tap of ``TAP_WRITE``. The reply word returns the register value for
    * - 5
      - ``BAD_OP``
      - refused, unknown ``OP``
+
+While ``CORE_RESET_FLAG`` is set a command is answered ``CORE_RESET``, even when
+its outcome entry is in use. An unknown ``OP`` is answered ``BAD_OP`` whether or
+not the flag is set.
 
 The node reads ``CORE_RESET_FLAG`` and the core reset through one
 ``clk_ring`` register each, so every reply word is loaded from registers. A
@@ -462,8 +470,9 @@ until the processor retires it and at most four commands are outstanding.
    * - 0x04 to 0x07
      - ``OUTCOME0`` to ``OUTCOME3``
      - R
-     - bit 31 ``DONE``, bit 30 ``WAITING`` (queued or executing), bits 27:24
-       ``RESULT``, bits 23:16 ``SEQ``, bits 15:0 ``DATA``
+     - bit 31 ``DONE``, bit 30 ``WAITING`` (queued or executing), bits 29:28
+       read as zero, bits 27:24 ``RESULT``, bits 23:16 ``SEQ``, bits 15:0
+       ``DATA``
    * - 0x08
      - ``SCRATCH``
      - R/W
@@ -473,11 +482,13 @@ until the processor retires it and at most four commands are outstanding.
      - R
      - reads as zero; writes are ignored
 
+A write to a read-only or unused address is ignored and answered ``DONE``.
+
 ``RESULT`` is 0 ``OK``, 1 ``REFUSED_LIVE``, 2 ``REFUSED_PENDING``,
 3 ``BAD_ADDRESS`` or 4 ``CORE_RESET``. A command ended by ``CORE_RESET`` may or
 may not have executed before the reset, and never executes after it, so the
-processor repeats it. ``DATA``
-is the tap of ``TAP_READ``, sign-extended to 16 bits, and for
+processor repeats it. ``DATA`` is the tap of a ``TAP_READ`` whose ``RESULT``
+is ``OK``, sign-extended to 16 bits, and for
 ``ENGINE_STATUS`` bit 7 live valid, bits 6:4 live set, bit 3 pending valid and
 bits 2:0 pending set. A set field whose valid bit is low holds the last set
 of its kind since the core reset, or zero if there was none. Otherwise
@@ -485,11 +496,23 @@ of its kind since the core reset, or zero if there was none. Otherwise
 
 The longest time from queueing a command (the reply word leaving the node) to
 its outcome reading ``DONE`` is 3.2 us (80 ``clk_ring`` cycles) with four
-commands queued. A command at the head of the queue takes at most 14 ring
-cycles: one to raise the request, up to three for each synchronizer, about 45
-core cycles (8.5 ring cycles) to reach the engine, wait for a free slot, access
-the SRAM and return, and three more for the handshake to return to idle. The
-fourth of four queued commands therefore reads ``DONE`` within about 55 ring
+commands queued. A command at the head of the queue reads ``DONE`` within 14
+ring cycles:
+
+* one edge to enter the queue and one to raise the request,
+* 9 ring cycles until the acknowledge rises, which covers 45 ``clk_core``
+  cycles: one for the phase between the clocks, three for the request
+  synchronizer and the capture, two over the tap bus, at most 36 in the engine
+  (see `Band engine ports`_), two for the response register and the
+  acknowledge, and one to spare,
+* three edges for the acknowledge synchronizer and the write of the outcome.
+
+A later command waits for the handshake to return to idle. The acknowledge
+falls about four ``clk_core`` cycles after the request, and the sender raises
+the next request once the acknowledge synchronizer shows it low, so the next
+request rises at most four edges after the previous outcome reads ``DONE``.
+Each later command therefore adds at most 4 + 9 + 3 = 16 ring cycles, and the
+fourth of four queued commands reads ``DONE`` within 14 + 3 x 16 = 62 ring
 cycles, which leaves margin against the 80.
 
 ``SEQ`` in a reply other than ``QUEUED`` holds the next sequence number. A
@@ -574,3 +597,9 @@ valid per engine and a shared tap bus with one command valid per engine.
      - out
      - 1, 3
      - pending set
+
+``vec_in`` and ``vec_out`` follow the AXI4-Stream valid and ready rules. With
+nothing in flight and ``vec_out_ready`` high, ``vec_out_valid`` rises
+9 + 8 x ceil(28/``LANES``) cycles after the edge that accepts ``vec_in`` (41 at
+7 lanes). ``tap_rsp_valid`` is high at most 8 x ceil(28/``LANES``) + 4 cycles
+after the edge that takes ``tap_cmd_valid`` (36 at 7 lanes).
