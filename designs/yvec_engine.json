@@ -13,7 +13,7 @@
     "data": ["tests/cases"],
     "instance": "dut.u_engine0",
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=taps", "+test=core_reset", "+test=saturate", "+test=hol", "+test=golden"]
+    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=taps", "+test=core_reset", "+test=saturate", "+test=hol", "+test=golden", "+test=switch_order", "+test=core_pulse"]
   },
   "spec": "doc/specification.rst",
   "model": "model/yvec_model.py",

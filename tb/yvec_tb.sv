@@ -155,6 +155,7 @@ module yvec_tb;
   bit table_cleared [4] = '{default: 1};
   int next_seq = 0;
   int flag_model = 1;  // 0 clear, 1 set, 2 not known
+  int flag_before_fall = 1;
   logic [31:0] scratch_model = 0;
   int deadline_reads = 0;
   int result_seen [8] = '{default: 0};
@@ -197,6 +198,17 @@ module yvec_tb;
   int tie_seen [TIE_CASES] = '{default: 0};
   int tie_in_traffic [BANDS][LINES] = '{default: '{default: 0}};
   bit record_outputs = 0;
+
+  // switch order and core pulse
+  longint header_seen_ps = 0;
+  longint reply_seen_ps = 0;
+  int headers_seen = 0;
+  longint symbol_accepted_ps [BANDS] = '{default: 0};
+  int watched_vector [BANDS] = '{default: -1};
+  longint watched_ps [BANDS] = '{default: 0};
+  longint watched_edge [BANDS] = '{default: 0};
+  bit watched_ok [BANDS] = '{default: 0};
+  longint switch_done_edge = 0;
 
   // golden cases
   bit golden_on = 0;
@@ -388,6 +400,7 @@ module yvec_tb;
                  item.number, item.first, item.accepted_ps / 1000.0);
       if (next.size() == 1) used_set[band] = next[0].live;
     end
+    if (item.number == watched_vector[band]) watched_ok[band] = next.size() != 0;
     trim_events(band);
   endfunction
 
@@ -403,6 +416,8 @@ module yvec_tb;
     accepted_count[band]++;
     accepted_total++;
     expected_q[band].push_back(item);
+    if (first) symbol_accepted_ps[band] = item.accepted_ps;
+    if (item.number == watched_vector[band]) watched_ps[band] = item.accepted_ps;
     if (first) command_states[band] = promoted(command_states[band]);
   endfunction
 
@@ -420,6 +435,7 @@ module yvec_tb;
     last_latency = int'(core_edge - item.accepted_edge) - 1;
     output_total++;
     if (record_outputs) output_edge[band].push_back(core_edge);
+    if (item.number == watched_vector[band]) watched_edge[band] = core_edge;
     if (interval_on) begin
       if (interval_count[band] == 0) interval_first[band] = core_edge;
       interval_last[band] = core_edge;
@@ -522,6 +538,7 @@ module yvec_tb;
     core_fall_ps = now_ps();
     core_change_ps = core_fall_ps;
     core_resets++;
+    flag_before_fall = flag_model;
     flag_model = 1;
     clear_core_side();
     for (int index = 0; index < 4; index++)
@@ -806,12 +823,19 @@ module yvec_tb;
         item.reply = value;
         item.status = FRAME_FORWARDED;
       end
-      3: item.header_ps = now_ps();
+      3: begin
+        item.header_ps = now_ps();
+        header_seen_ps = item.header_ps;
+        headers_seen++;
+      end
       default: begin
         item.reply_ps = now_ps();
+        reply_seen_ps = item.reply_ps;
         item.core_low = !rst_core_n;
         item.core_change_ps = core_change_ps;
+        item.core_fall_ps = core_fall_ps;
         item.flag = flag_model;
+        item.flag_before = flag_before_fall;
       end
     endcase
     frames[frame] = item;
@@ -931,6 +955,7 @@ module yvec_tb;
     next_seq = 0;
     scratch_model = 0;
     flag_model = 1;
+    flag_before_fall = 1;
     #0.1;
     if (checks_on)
       `EXPECT(G_RESET, !ring_out_valid && !ring_out_sof && ring_out_data == 0, "ring_out not cleared right after rst_ring_n fell")
@@ -1057,6 +1082,7 @@ module yvec_tb;
       end
       OP_SWITCH: begin
         switch_result = result;
+        switch_done_edge = core_edge;
         if (result == RESULT_OK)
           foreach (events[command.band][index])
             if (events[command.band][index].id == command.event_id) begin
@@ -1191,9 +1217,16 @@ module yvec_tb;
     frames.delete(frame);
   endtask
 
+  // CORE_IN_RESET is set from the third clk_ring edge after the fall and clear from the fifth
+  // edge after the rise. Edges are 40 ns apart, so the third edge comes more than 80 ns after
+  // the fall and the fifth more than 160 ns after the rise.
   function automatic int core_in_reset_at(frame_t item);
-    if (item.core_low) return item.reply_ps - item.core_change_ps >= 3 * RING_PERIOD_PS ? 1 : 2;
-    return item.reply_ps - item.core_change_ps >= 8 * RING_PERIOD_PS ? 0 : 2;
+    if (item.core_low) return item.reply_ps - item.core_change_ps > CORE_FALL_WINDOW_PS ? 1 : 2;
+    return item.reply_ps - item.core_change_ps > 4 * RING_PERIOD_PS ? 0 : 2;
+  endfunction
+
+  function automatic bit fall_in_window(frame_t item);
+    return item.core_fall_ps <= item.reply_ps && item.reply_ps - item.core_fall_ps <= CORE_FALL_WINDOW_PS;
   endfunction
 
   task automatic ring_read(input int address, output logic [31:0] value);
@@ -1206,7 +1239,8 @@ module yvec_tb;
       REG_ID: `EXPECT(G_REPLY, value == NODE_ID, $sformatf("ID reads %h", value))
       REG_CONTROL: begin
         in_reset = core_in_reset_at(item);
-        if (item.flag != 2)
+        `EXPECT(G_REPLY, value[0] || !value[1], $sformatf("CONTROL reads %h, CORE_IN_RESET without CORE_RESET_FLAG", value))
+        if (item.flag != 2 && !(fall_in_window(item) && item.flag_before != 1))
           `EXPECT(G_REPLY, value[0] == item.flag[0], $sformatf("CORE_RESET_FLAG reads %0d, expected %0d", value[0], item.flag))
         else if (flag_model == 2 && core_in_reset_at(item) == 0)
           flag_model = value[0];
@@ -1238,7 +1272,7 @@ module yvec_tb;
     case (address)
       REG_CONTROL: begin
         in_reset = core_in_reset_at(item);
-        if (value[0] && in_reset == 0) flag_model = 0;
+        if (value[0] && in_reset == 0 && core_fall_ps <= item.reply_ps) flag_model = 0;
         else if (value[0] && in_reset == 2 && flag_model != 0) flag_model = 2;
       end
       REG_RETIRE: begin
@@ -1250,18 +1284,17 @@ module yvec_tb;
     endcase
   endtask
 
+  // Within two clk_ring edges of a fall of rst_core_n the reply can still be the one without
+  // the reset, judged by the flag as it stood before the fall.
   function automatic bit [7:0] allowed_replies(frame_t item);
     bit [7:0] codes;
     bit normal;
+    bit recent;
     codes = 0;
-    normal = 1;
-    if (item.core_low) begin
-      codes[REPLY_CORE_RESET] = 1;
-      normal = item.reply_ps - item.core_change_ps < 1000;
-    end else if (item.flag != 0) begin
-      codes[REPLY_CORE_RESET] = 1;
-      normal = item.flag == 2;
-    end
+    recent = fall_in_window(item);
+    if (item.core_low || item.flag != 0) codes[REPLY_CORE_RESET] = 1;
+    if (recent) normal = item.flag_before != 1;
+    else normal = !item.core_low && item.flag != 1;
     if (normal || (codes[REPLY_CORE_RESET] && entries[next_seq % 4].in_use)) begin
       if (entries[next_seq % 4].in_use) codes[REPLY_BUSY] = 1;
       else if (normal) codes[REPLY_QUEUED] = 1;
@@ -1294,9 +1327,15 @@ module yvec_tb;
       command.queued_ps = item.reply_ps;
       next_seq = (next_seq + 1) % 256;
       table_cleared[index] = 0;
-      // A core reset that fell after the queue instant has already wiped what this command would set up.
-      if (core_fall_ps < item.reply_ps) queue_effects(command, item);
-      else if (command.op == OP_TAP_WRITE) forget_tap(command);
+      // A core reset that fell after the queue instant, or so shortly before it that the reply
+      // still read QUEUED, has already wiped what this command would set up, and the flush must
+      // end it before it runs.
+      if (core_fall_ps + CORE_FALL_WINDOW_PS < item.reply_ps) begin
+        queue_effects(command, item);
+      end else begin
+        if (command.op == OP_TAP_WRITE) forget_tap(command);
+        command.results = 8'b1 << RESULT_CORE_RESET;
+      end
       entries[index] = command;
     end
   endtask
@@ -1980,8 +2019,9 @@ module yvec_tb;
     command(OP_SWITCH, 0, 2);
     status_exact(0, status_data(1, 2));
 
+    // The clock stops low, and it can be low already, so no edge is awaited.
     core_clock_run = 0;
-    @(negedge clk_core);
+    wait (!clk_core);
     #1;
     test_mode = 1;
     #10;
@@ -2461,6 +2501,297 @@ module yvec_tb;
     `EXPECT(G_SCENARIO, stray_words == 0, "the bench sent a word outside a frame")
   endtask
 
+  // SWITCH ORDER
+  // Each band alternates between two fully loaded sets, band 0 between sets 0 and 7.
+  int order_sets [BANDS][2] = '{'{0, 7}, '{1, 6}, '{2, 5}, '{3, 4}};
+  int order_live [BANDS] = '{default: 0};
+  int order_cases = 0;
+  int order_waited = 0;
+  int stall_capacity = 0;
+
+  task automatic await_accepted(int band, int count, int limit);
+    int waited;
+    waited = 0;
+    while (accepted_count[band] < count && waited < limit) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    `EXPECT(G_SCENARIO, accepted_count[band] >= count, $sformatf("band %0d: only %0d of %0d vectors accepted", band,
+                                                                accepted_count[band], count))
+  endtask
+
+  // Under a stall a beat is taken only when a result moves on, at most about 80 cycles apart.
+  task automatic await_settled(int band);
+    int count;
+    do begin
+      count = accepted_count[band];
+      wait_core(150);
+    end while (accepted_count[band] != count);
+  endtask
+
+  // A symbol start accepted after DONE takes the new set. The pending field then still names it.
+  task automatic order_check_live(int band);
+    int tap_set;
+    tap_set = order_sets[band][order_live[band]];
+    @(negedge clk_core);
+    push_beat(band, 1, make_samples(DATA_RANDOM), 0);
+    push_beat(band, 0, make_samples(DATA_RANDOM), 0);
+    drain();
+    `EXPECT(G_STATUS, command_states[band] == single_state(tap_set, NONE),
+            $sformatf("band %0d: a symbol start accepted after DONE did not leave set %0d live", band, tap_set))
+    status_exact(band, status_data(tap_set, NONE) | 16'(tap_set));
+  endtask
+
+  task automatic order_switch(input int band, output longint header_ps, output longint done_edge);
+    int code;
+    int tap_set;
+    tap_set = order_sets[band][1 - order_live[band]];
+    issue(make_request(OP_SWITCH, band, tap_set), code);
+    header_ps = header_seen_ps;
+    `EXPECT(G_SCENARIO, code == REPLY_QUEUED, $sformatf("switch of band %0d to set %0d answered %0d", band, tap_set, code))
+    order_live[band] = 1 - order_live[band];
+    switch_result = NONE;
+    run_requests();
+    done_edge = switch_done_edge;
+    `EXPECT(G_SCENARIO, switch_result == RESULT_OK, $sformatf("switch of band %0d to set %0d ended %0d", band, tap_set,
+                                                             switch_result))
+  endtask
+
+  // The symbol-start vector was accepted before the switch header reached the node, so it
+  // must keep the old set wherever it waited.
+  task automatic order_verdict(int band, string name, longint header_ps, longint done_edge);
+    longint lead_ps;
+    lead_ps = header_ps - watched_ps[band];
+    order_cases++;
+    `EXPECT(G_SCENARIO, lead_ps > 0, $sformatf("%s, band %0d: symbol start accepted %0.1f ns after the switch header", name,
+                                              band, -lead_ps / 1000.0))
+    `EXPECT(G_SCENARIO, watched_ok[band],
+            $sformatf("%s, band %0d: the symbol-start vector accepted %0.1f ns before the switch header did not keep set %0d",
+                      name, band, lead_ps / 1000.0, order_sets[band][1 - order_live[band]]))
+    // Latency without contention is at most 49 cycles, so a result more than 50 cycles after
+    // DONE was read comes from a vector that was still waiting then.
+    if (watched_edge[band] > done_edge + 50) order_waited++;
+    $display("NOTE %s, band %0d: symbol start %0.1f ns ahead of the header, its result %0d cycles after DONE was read, %0s",
+             name, band, lead_ps / 1000.0, watched_edge[band] - done_edge,
+             watched_ok[band] ? "old set kept" : "OLD SET LOST");
+    watched_vector[band] = -1;
+  endtask
+
+  // Beats offered back to back: OTHER beats of the next band, OWN beats of this band, the
+  // symbol start and TRAILING beats of this band. The switch is sent DELAY cycles after the
+  // symbol start was accepted.
+  task automatic order_burst(int band, int other_beats, int own_beats, int trailing_beats, int delay);
+    int other;
+    int symbol;
+    longint header_ps;
+    longint done_edge;
+    other = (band + 1) % BANDS;
+    symbol = accepted_count[band] + own_beats;
+    watched_vector[band] = symbol;
+    watched_ok[band] = 0;
+    watched_edge[band] = 0;
+    @(negedge clk_core);
+    for (int index = 0; index < other_beats; index++) push_beat(other, 0, make_samples(DATA_RANDOM), 0);
+    for (int index = 0; index < own_beats; index++) push_beat(band, 0, make_samples(DATA_RANDOM), 0);
+    push_beat(band, 1, make_samples(DATA_RANDOM), 0);
+    for (int index = 0; index < trailing_beats; index++) push_beat(band, 0, make_samples(DATA_RANDOM), 0);
+    await_accepted(band, symbol + 1, 400);
+    wait_core(delay);
+    order_switch(band, header_ps, done_edge);
+    drain();
+    order_verdict(band, $sformatf("burst of %0d+%0d+1+%0d beats, switch %0d cycles later", other_beats, own_beats,
+                                  trailing_beats, delay), header_ps, done_edge);
+    order_check_live(band);
+  endtask
+
+  // The stall holds STALL_CAPACITY beats of one band, and the last four of them wait in the
+  // holding register, the distribution register and the skid buffer.
+  task automatic order_calibrate(int band);
+    int base;
+    base = accepted_count[band];
+    ready_mode = READY_LOW;
+    wait_core(3);
+    for (int index = 0; index < 16; index++) push_beat(band, 0, make_samples(DATA_RANDOM), 0);
+    await_settled(band);
+    stall_capacity = accepted_count[band] - base;
+    ready_mode = READY_ALWAYS;
+    drain();
+    $display("NOTE a stall of m_axis_tready holds %0d beats of one band", stall_capacity);
+    `EXPECT(G_SCENARIO, stall_capacity >= 6 && stall_capacity < 16,
+            $sformatf("a stall held %0d beats of one band", stall_capacity))
+  endtask
+
+  // One beat more than the stall holds, the symbol start WAITING places from the end of the
+  // held ones and again on the beat left outside. The switch completes before the release.
+  task automatic order_stall(int band, int waiting);
+    int base;
+    int position;
+    int held;
+    longint header_ps;
+    longint done_edge;
+    longint outputs;
+    base = accepted_count[band];
+    position = stall_capacity - waiting;
+    watched_vector[band] = base + position;
+    watched_ok[band] = 0;
+    watched_edge[band] = 0;
+    ready_mode = READY_LOW;
+    wait_core(3);
+    for (int index = 0; index <= stall_capacity; index++)
+      push_beat(band, index == position || index == stall_capacity, make_samples(DATA_RANDOM), 0);
+    await_settled(band);
+    held = accepted_count[band] - base;
+    `EXPECT(G_SCENARIO, held == stall_capacity, $sformatf("band %0d: the stall held %0d beats, %0d before", band, held,
+                                                         stall_capacity))
+    outputs = output_total;
+    order_switch(band, header_ps, done_edge);
+    `EXPECT(G_SCENARIO, output_total == outputs && accepted_count[band] - base == held,
+            $sformatf("band %0d: vectors moved during the stall", band))
+    ready_mode = READY_ALWAYS;
+    drain();
+    order_verdict(band, $sformatf("stall holding %0d beats, symbol start %0d from the end", held, waiting), header_ps,
+                  done_edge);
+    order_check_live(band);
+  endtask
+
+  task automatic test_switch_order();
+    required = 1 << G_VECTORS | 1 << G_STATUS | 1 << G_OUTCOME | 1 << G_SCENARIO;
+    start_up();
+    idle_percent = 0;
+    for (int band = 0; band < BANDS; band++) begin
+      load_set(band, order_sets[band][0], TAPS_RANDOM, 0);
+      load_set(band, order_sets[band][1], TAPS_RANDOM, 0);
+    end
+    run_requests();
+    for (int band = 0; band < BANDS; band++) requests.push_back(make_request(OP_SWITCH, band, order_sets[band][0]));
+    run_requests();
+    for (int band = 0; band < BANDS; band++) order_check_live(band);
+
+    // bursts with the symbol start in the skid buffer, the distribution register or the holding register
+    for (int band = 0; band < BANDS; band++) begin
+      order_burst(band, 0, 3, 0, 0);
+      order_burst(band, 0, 3, 0, 18 + $urandom_range(6));
+      order_burst(band, 0, 3, 1, 8 + $urandom_range(6));
+      order_burst(band, 0, 4, 0, $urandom_range(4));
+      order_burst(band, 0, 4, 0, 24 + $urandom_range(6));
+      order_burst(band, 0, 4, 0, 44 + $urandom_range(6));
+      // behind another band's beats
+      order_burst(band, 4, 0, 1, 6 + $urandom_range(4));
+      order_burst(band, 4, 0, 0, $urandom_range(4));
+      order_burst(band, 4, 0, 0, 12 + $urandom_range(6));
+    end
+
+    $display("NOTE %0d burst cases, %0d with the symbol start still waiting when DONE was read", order_cases,
+             order_waited);
+    `EXPECT(G_SCENARIO, order_waited > 0, "no symbol-start vector of a burst was seen waiting when its switch read DONE")
+
+    // output stalls, the symbol start in the holding register, distribution register or skid buffer
+    order_calibrate(0);
+    for (int band = 0; band < BANDS; band++)
+      for (int waiting = 4; waiting > 0; waiting--) order_stall(band, waiting);
+  endtask
+
+  // CORE PULSE
+  // Short core-reset pulses are placed relative to the reply edge of a SWITCH to a band with no
+  // set live or pending. Whatever the outcome, the band must show neither afterwards.
+
+  // Pulse edges are kept 13 ps off the clock grid, where their order against a clock edge in the
+  // same time step would decide the result.
+  localparam longint PULSE_SKEW_PS = 13;
+  real pulse_offset = 0;
+  real pulse_width = 0;
+  int pulse_headers = 0;
+  bit pulse_done = 0;
+  int pulse_trials = 0;
+  int pulse_queued = 0;
+  int pulse_done_before = 0;
+
+  task automatic pulse_trial(real offset, real width, bit after_done);
+    int band;
+    int tap_set;
+    int code;
+    band = pulse_trials % BANDS;
+    tap_set = 1 + pulse_trials % 7;
+    pulse_trials++;
+    // The reply edge moves through the three phases of clk_ring against clk_core.
+    wait_ring(pulse_trials % 3);
+    `EXPECT(G_SCENARIO, command_states[band] == single_state(NONE, NONE),
+            $sformatf("band %0d not idle before a pulse trial", band))
+    pulse_offset = offset;
+    pulse_width = width;
+    pulse_headers = headers_seen;
+    pulse_done = 0;
+    if (!after_done)
+      fork
+        begin
+          wait (headers_seen != pulse_headers);
+          wait_until_ps(header_seen_ps + 2 * RING_PERIOD_PS + longint'(pulse_offset * 1000.0) + PULSE_SKEW_PS);
+          rst_core_n = 0;
+          #(pulse_width);
+          rst_core_n = 1;
+          pulse_done = 1;
+        end
+      join_none
+    issue(make_request(OP_SWITCH, band, tap_set), code);
+    `EXPECT(G_SCENARIO, reply_seen_ps == header_seen_ps + 2 * RING_PERIOD_PS,
+            $sformatf("reply word left %0.1f ns after the header", (reply_seen_ps - header_seen_ps) / 1000.0))
+    if (code == REPLY_QUEUED) pulse_queued++;
+    if (after_done) begin
+      switch_result = NONE;
+      run_requests();
+      if (switch_result == RESULT_OK) pulse_done_before++;
+      wait_ring(1 + pulse_trials % 3);
+      #(offset + PULSE_SKEW_PS / 1000.0);
+      rst_core_n = 0;
+      #(width);
+      rst_core_n = 1;
+      pulse_done = 1;
+    end
+    wait (pulse_done);
+
+    clear_flag();
+    switch_result = NONE;
+    run_requests();
+    status_exact(band, 16'h0000);
+    `EXPECT(G_SCENARIO, last_data == 0,
+            $sformatf("pulse %0.1f ns after the reply edge, %0.1f ns long: band %0d reads ENGINE_STATUS DATA %h afterwards",
+                      offset, width, band, last_data))
+    $display("NOTE pulse %0.1f ns %s, %0.1f ns long: reply %0d, switch %0s", offset,
+             after_done ? "after DONE" : "after the reply edge", width, code,
+             switch_result == RESULT_OK ? "done" : switch_result == RESULT_CORE_RESET ? "ended CORE_RESET" : "not queued");
+  endtask
+
+  task automatic test_core_pulse();
+    real widths [8] = '{1.0, 2.0, 3.3, 4.6, 6.0, 1.6, 2.7, 5.2};
+    real edges [5] = '{0.0, 40.0, 80.0, 120.0, 160.0};
+    required = 1 << G_RESET | 1 << G_OUTCOME | 1 << G_STATUS | 1 << G_REPLY | 1 << G_SCENARIO;
+    start_up();
+    idle_percent = 0;
+
+    // just before and after each of the first ring edges
+    foreach (edges[index]) begin
+      pulse_trial(edges[index] - 0.3, 2.0, 0);
+      pulse_trial(edges[index] + 0.3, 2.0, 0);
+    end
+
+    // fine steps from the header to the fourth edge after the reply, in two passes of other phase
+    for (int pass = 0; pass < 2; pass++)
+      for (real offset = -79.7 + 1.45 * pass; offset < 162.0; offset += 2.9)
+        pulse_trial(offset, widths[pulse_trials % 8], 0);
+
+    // coarser through execution, the acknowledge and the outcome
+    for (real offset = 162.0; offset < 330.0; offset += 7.9) pulse_trial(offset, widths[pulse_trials % 8], 0);
+    for (real offset = 330.0; offset < 700.0; offset += 23.7) pulse_trial(offset, widths[pulse_trials % 8], 0);
+
+    // after DONE
+    for (int index = 0; index < 4; index++) pulse_trial(3.1 + 9.7 * index, widths[index], 1);
+
+    $display("NOTE %0d pulse trials, %0d switches queued, %0d of the later ones done before their pulse", pulse_trials,
+             pulse_queued, pulse_done_before);
+    `EXPECT(G_SCENARIO, pulse_queued > 0 && pulse_done_before == 4,
+            "the pulse trials did not cover queued and completed switches")
+  endtask
+
   // RUN
   initial begin
     longint watchdog_ns;
@@ -2498,6 +2829,8 @@ module yvec_tb;
       "hol": test_hol();
       "golden": test_golden();
       "frames": test_frames();
+      "switch_order": test_switch_order();
+      "core_pulse": test_core_pulse();
       default: fail(G_SCENARIO, $sformatf("unknown test %s", test_name));
     endcase
     finish_run();
@@ -2508,10 +2841,10 @@ module yvec_tb;
     checks_on = 1;
   end
 
-  // The longest runs take about 1.2 ms of simulated time.
+  // The longest runs take about 1.6 ms of simulated time.
   initial begin
     #1;
-    #((test_name == "workload" || test_name == "saturate" ? 2_500 : 1_500) * 1000.0);
+    #((test_name == "workload" || test_name == "saturate" || test_name == "switch_order" ? 2_500 : 1_500) * 1000.0);
     fail(G_SCENARIO, "watchdog: the run did not end in time");
     finish_run();
   end

@@ -38,6 +38,8 @@ package yvec_tb_pkg;
 
   localparam longint OUTCOME_LIMIT_PS = 3_200_000;  // 80 clk_ring cycles
   localparam longint RING_PERIOD_PS = 40_000;
+  // A reply that leaves within this time after rst_core_n falls can still miss the reset.
+  localparam longint CORE_FALL_WINDOW_PS = 2 * RING_PERIOD_PS;
 
   // SCOREBOARD TYPES
   typedef struct packed {
@@ -89,7 +91,9 @@ package yvec_tb_pkg;
     longint reply_ps;
     bit core_low;  // rst_core_n low when the reply word was read
     longint core_change_ps;
+    longint core_fall_ps;
     int flag;  // CORE_RESET_FLAG as the bench knew it then
+    int flag_before;  // the same just before the last fall of rst_core_n
   } frame_t;
 
   typedef struct packed {
