@@ -113,7 +113,7 @@ Findings
      - low
      - Specified per band. Each engine switches at its own band's next symbol
        start, and ``ENGINE_STATUS`` gives each band's live set.
-     - ``test=taps``
+     - ``test=taps``, ``test=switch_order``
    * - R11
      - The top's IR-drop figure could not fail. Fed on every point of its
        TopMetal2 straps, the top shows no drop along them, whatever their width
@@ -162,8 +162,10 @@ Findings
        core, coming out of reset, sees a new request.
      - medium
      - After a reset of either side, each side stays closed until it has seen
-       the other side's handshake signal low through its synchronizer.
-     - ``test=core_reset``
+       the other side's handshake signal low through its synchronizer. After a
+       core reset the core side also waits until the ring side reports its
+       flush done, so a request raised before the flush is never taken.
+     - ``test=core_reset``, ``test=core_pulse``
    * - S5
      - After a ring reset, the forwarded tail of a frame could be taken as a
        frame further down the ring.
