@@ -18,7 +18,7 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=taps", "+test=core_reset", "+test=ring_reset", "+test=ft", "+test=saturate", "+test=hol", "+test=golden", "+test=frames", "+test=switch_order", "+test=core_pulse"]
+    "plusargs": ["+test=workload", "+test=backtoback", "+test=stalls +seed=1", "+test=stalls +seed=2", "+test=taps", "+test=core_reset +then=core_pulse", "+test=ring_reset", "+test=ft", "+test=saturate", "+test=hol +then=switch_order", "+test=golden", "+test=frames"]
   },
   "spec": "doc/specification.rst",
   "model": "model/yvec_model.py",

@@ -2655,8 +2655,8 @@ module yvec_tb;
   endtask
 
   task automatic test_switch_order();
-    required = 1 << G_VECTORS | 1 << G_STATUS | 1 << G_OUTCOME | 1 << G_SCENARIO;
-    start_up();
+    required |= 1 << G_VECTORS | 1 << G_STATUS | 1 << G_OUTCOME | 1 << G_SCENARIO;
+    start_or_restart();
     idle_percent = 0;
     for (int band = 0; band < BANDS; band++) begin
       load_set(band, order_sets[band][0], TAPS_RANDOM, 0);
@@ -2764,8 +2764,8 @@ module yvec_tb;
   task automatic test_core_pulse();
     real widths [8] = '{1.0, 2.0, 3.3, 4.6, 6.0, 1.6, 2.7, 5.2};
     real edges [5] = '{0.0, 40.0, 80.0, 120.0, 160.0};
-    required = 1 << G_RESET | 1 << G_OUTCOME | 1 << G_STATUS | 1 << G_REPLY | 1 << G_SCENARIO;
-    start_up();
+    required |= 1 << G_RESET | 1 << G_OUTCOME | 1 << G_STATUS | 1 << G_REPLY | 1 << G_SCENARIO;
+    start_or_restart();
     idle_percent = 0;
 
     // just before and after each of the first ring edges
@@ -2792,6 +2792,52 @@ module yvec_tb;
             "the pulse trials did not cover queued and completed switches")
   endtask
 
+  // FOLLOW-ON TEST
+  // A run can take a second test after the first (+then=NAME), so that related tests share one
+  // run. The core is reset before it, which leaves no set live or pending and keeps the SRAMs.
+  string then_name = "";
+  bit follow_on = 0;
+
+  task automatic start_or_restart();
+    if (!follow_on) begin
+      start_up();
+      return;
+    end
+    ready_mode = READY_ALWAYS;
+    drain();
+    @(negedge clk_core);
+    rst_core_n = 0;
+    wait_core(4);
+    rst_core_n = 1;
+    clear_flag();
+  endtask
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "backtoback": test_backtoback();
+      "stalls": test_stalls();
+      "taps": test_taps();
+      "core_reset": test_core_reset();
+      "ring_reset": test_ring_reset();
+      "ft": test_ft();
+      "saturate": test_saturate();
+      "hol": test_hol();
+      "golden": test_golden();
+      "frames": test_frames();
+      "switch_order": test_switch_order();
+      "core_pulse": test_core_pulse();
+      default: fail(G_SCENARIO, $sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  // simulated time each test may take, in us
+  function automatic int test_budget(string name);
+    if (name == "") return 0;
+    if (name == "workload" || name == "saturate" || name == "switch_order") return 2_500;
+    return 1_500;
+  endfunction
+
   // RUN
   initial begin
     longint watchdog_ns;
@@ -2814,25 +2860,16 @@ module yvec_tb;
       interval_last[band] = 0;
     end
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("then=%s", then_name));
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("NOTE run %s, seed %0d, clk_core %0.3f ns", test_name, seed, core_period);
-    case (test_name)
-      "workload": test_workload();
-      "backtoback": test_backtoback();
-      "stalls": test_stalls();
-      "taps": test_taps();
-      "core_reset": test_core_reset();
-      "ring_reset": test_ring_reset();
-      "ft": test_ft();
-      "saturate": test_saturate();
-      "hol": test_hol();
-      "golden": test_golden();
-      "frames": test_frames();
-      "switch_order": test_switch_order();
-      "core_pulse": test_core_pulse();
-      default: fail(G_SCENARIO, $sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if (then_name != "") begin
+      $display("NOTE then %s", then_name);
+      follow_on = 1;
+      run_test(then_name);
+    end
     finish_run();
   end
 
@@ -2844,7 +2881,7 @@ module yvec_tb;
   // The longest runs take about 1.6 ms of simulated time.
   initial begin
     #1;
-    #((test_name == "workload" || test_name == "saturate" || test_name == "switch_order" ? 2_500 : 1_500) * 1000.0);
+    #((test_budget(test_name) + test_budget(then_name)) * 1000.0);
     fail(G_SCENARIO, "watchdog: the run did not end in time");
     finish_run();
   end
