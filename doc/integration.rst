@@ -563,6 +563,15 @@ gains a clock stage after detailed routing, which aligns the branches of
 clock arrivals is 0.237 ns against 0.348 ns in release 1.3 (r21). A chip
 that took the release 1.3 views must take all of them again.
 
+Release 1.5 changes the RTL of both levels, and both are laid out anew with
+the release 1.4 flow. The top's ports, clocks, modes, port budgets and
+outline are unchanged. The engine gains a two-bit input, ``vec_in_backlog``,
+placed with the other ``vec_in`` pins. Commands are refused as ``CORE_RESET``
+from the third ``clk_ring`` edge after ``rst_core_n`` falls instead of at
+once, and a command ended by ``CORE_RESET`` never executes after the core
+reset. Every view of both levels is new, so a chip that took the release 1.4
+views must take all of them again.
+
 Views and corners
 ------------------
 
@@ -599,7 +608,7 @@ Notes on the views:
   standard cells of the fast corner are at -40 C.
 - The kit has one nominal set of extraction rules. The slow and fast SPEF files
   carry its coupling and ground capacitance scaled by 1.12 and 0.88.
-- The engine's 327 signal pins are on its west edge on Metal3, 1.26 um apart,
+- The engine's 329 signal pins are on its west edge on Metal3, 1.26 um apart,
   and its supply pins are its TopMetal1 straps. In the top the east engines
   are placed in R0 and the west engines in MY.
 - The SDC files include the port budgets above. A chip-level run replaces the
@@ -630,5 +639,10 @@ fails at both levels.
 Release 1.4 is not signed off. In its development run r21 both levels give
 ``SIGNOFF PASS`` and ``make handoff-check`` passes (42 of 42 comparisons),
 but the global-route slack target of the correlation check misses at both
-levels, as listed under Open items in "Yeoville-VEC". Its release run from a
-clean checkout is still to be made.
+levels. It had no release run.
+
+Release 1.5 is not signed off. In its development run r22 both levels give
+``SIGNOFF PASS``, but the global-route slack target of the correlation check
+misses at both levels, as listed under Open items in "Yeoville-VEC". Its
+release run from a clean checkout, with ``make handoff-check``, is still to be
+made.

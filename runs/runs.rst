@@ -399,3 +399,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 287,289 cells
+   * - r22
+     - 5585f72 (development, release 1.5)
+     - yvec_engine
+     - sign-off pass; checks 9 of 10 (correlation: 157 over, 759 ps)
+     - +0.724
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 783,792 die; 316,119 cells
+   * - r22
+     - 5585f72 (development, release 1.5)
+     - yvec_top
+     - sign-off pass; checks 10 of 11 (correlation: 13 over, 264 ps); clock spread 0.267 ns
+     - +0.935
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 3,930,077 die; 290,776 cells
