@@ -132,9 +132,23 @@ Global route stays pessimistic at both levels, and the cause is the one that
 "Correlation and margins" traces: the estimator's construction on 7.2 um
 routing cells. The engine reads more endpoints over than in r21. Its worst
 differences are again in the multiplier lanes (``g_lane[5]`` and ``g_lane[6]``
-partial products, 0.36 ns at global route and 1.12 ns extracted), and the
-split by net was not made on r22. At the top the largest difference fell from
-383 to 264 ps. No attempt at the cause was made in r22.
+partial products, 0.36 ns at global route and 1.12 ns extracted). At the top
+the largest difference fell from 383 to 264 ps. No attempt at the cause was
+made in r22.
+
+``make correlation-split LEVEL=yvec_engine``, run on r22 after the
+sign-off, puts the difference where it put r21's:
+
+::
+
+    own worst paths: 118 differ by more than 225 ps, largest 759 ps, mean -300 ps, largest optimism -112 ps
+    | longer net, global route not shorter | 479 | 74% | -43840 | 14.6 / 12.9 | 6.5 / 4.9 | 50.4 / 30.8 |
+    | short net, one or two gcells | 324 | 19% | -11135 | 7.8 / 6.3 | 2.5 / 1.3 | 14.4 / 7.9 |
+    | port delays and other required time | 2 | 17% | -10293 | - / - | - / - | - / - |
+    | clock network | 172 | -13% | +7983 | 40.2 / 36.1 | 20.0 / 15.7 | 151.2 / 97.2 |
+
+The median longer net is estimated at 50.4 um and routed at 30.8 um, which is
+the estimator's construction again. The split was not run on the top.
 
 Wire RC passes at both levels. Engine: Metal2 to Metal5 R within 1.9% and C
 within 2.0%. Top: Metal2 to Metal5 R within 0.5% and C within 2.3%, TopMetal1
@@ -204,8 +218,9 @@ Not run or open
 - The release run from a clean checkout of the release commit, and the
   handoff views and their check.
 - The global-route slack target misses at both levels (pending rows).
-- ``make correlation-split`` was not run on r22, so the engine's rise from 91
-  to 157 endpoints over is not split by net.
+- ``make correlation-split`` was run on r22's engine only. It does not say
+  why the engine reads 157 endpoints over where r21 read 91 with the same
+  flow, and that was not traced further.
 - A weakness of the testbench: its check that ``m_axis_tvalid`` and
   ``s_axis_tready`` are low right after ``rst_core_n`` falls can fail falsely
   when the pin falls in the same time step as a ``clk_core`` edge. An early
