@@ -616,8 +616,8 @@ Notes on the views:
 - ``make handoff-check`` reads the top's LEF and Liberty views in a fresh
   session, links a wrapper of ``yvec_top`` and compares the port slack of each
   clock with the flat top timed as the sign-off times it, within 100 ps. It
-  passed 42 of 42 comparisons in the release run r19 and in the development
-  run r21 of release 1.4.
+  passed 42 of 42 comparisons in the release runs r19 and r23 and in the
+  development run r21 of release 1.4.
 
 Status
 ------
@@ -641,8 +641,9 @@ Release 1.4 is not signed off. In its development run r21 both levels give
 but the global-route slack target of the correlation check misses at both
 levels. It had no release run.
 
-Release 1.5 is not signed off. In its development run r22 both levels give
-``SIGNOFF PASS``, but the global-route slack target of the correlation check
-misses at both levels, as listed under Open items in "Yeoville-VEC". Its
-release run from a clean checkout, with ``make handoff-check``, is still to be
-made.
+Release 1.5 (commit d44dd4e) is not signed off. Its release run r23 built a
+clean checkout with ``make signoff`` and gave ``SIGNOFF PASS`` for the engine
+and the top, ``signoff run --release`` passed at both levels, and so did the
+strict antenna deck and ``make handoff-check`` (42 of 42 comparisons). The
+global-route slack target of the correlation check misses at both levels, as
+listed under Open items in "Yeoville-VEC".

@@ -13,8 +13,8 @@ from 02:15 to 02:53. The engine's sign-off started from the testbench of
 723e64d, and the testbench file became that of af08680 while it ran (the
 follow-on runs of the top's list, which the engine's runs do not use). The
 top's sign-off ran at af08680. ``make checks-engine`` and ``make checks-top``
-followed each sign-off. The release run from a clean checkout is still to be
-made.
+followed each sign-off. The release run from a clean checkout followed as r23
+("r23: release run of release 1.5").
 
 Verdicts
 --------
@@ -215,8 +215,7 @@ follow-on runs.
 Not run or open
 ---------------
 
-- The release run from a clean checkout of the release commit, and the
-  handoff views and their check.
+- The handoff views and their check, which the release run r23 made.
 - The global-route slack target misses at both levels (pending rows).
 - ``make correlation-split`` was run on r22's engine only. It does not say
   why the engine reads 157 endpoints over where r21 read 91 with the same

@@ -419,3 +419,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 290,776 cells
+   * - r23
+     - d44dd4e (release 1.5)
+     - yvec_engine
+     - release run; sign-off pass, --release pass; checks 9 of 10 (correlation: 157 over, 759 ps)
+     - +0.724
+     - 0
+     - +0.045
+     - 0
+     - 0
+     - 783,792 die; 316,119 cells
+   * - r23
+     - d44dd4e (release 1.5)
+     - yvec_top
+     - release run; sign-off pass, --release pass; handoff-check 42 of 42; checks 10 of 11 (correlation: 13 over, 264 ps); clock spread 0.267 ns
+     - +0.935
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 3,930,077 die; 290,776 cells
