@@ -49,6 +49,12 @@ The figures of "r22: release 1.5 development build" therefore stand for
 r23: timing by mode and corner, flat timing, correlation, wire RC, the top's
 clock spread of 0.267 ns, cell counts, IR drop, antennas and spares.
 
+CI
+--
+
+``ci: 9 passed, 0 failed`` on a clean clone of bb28bd4, which records r23,
+with an empty HOME and THREADS=4 (470 s).
+
 Not run or open
 ---------------
 
