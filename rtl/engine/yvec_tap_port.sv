@@ -66,6 +66,8 @@ module yvec_tap_port #(
 
   logic [2:0]  vectors_waiting;
   logic [2:0]  hold_off;         // vectors that must start before the pending set can go live
+  logic [2:0]  hold_off_left;    // the count after this cycle's vector start
+  logic        replaces_pending; // a set stays pending through this cycle's vector start
   logic        pending_due;
   logic        start_switch;
   logic        live_valid_after_start;
@@ -136,16 +138,20 @@ module yvec_tap_port #(
   // SWITCH ORDER
   // A switch must not reach vectors that were accepted before it and still wait upstream, in
   // the holding register, on vec_in or in the top's skid buffer. Those are counted when the
-  // switch executes, and the pending set waits until that many vectors have started.
+  // switch executes, and the pending set waits until that many vectors have started. A switch
+  // that repeats or replaces a pending one keeps the smaller of the running count and its own,
+  // so the pending set goes live at the vector that the replaced switch would have reached.
   assign vectors_waiting = 3'(vec_in_backlog) + 3'(vec_in_valid) + 3'(holding_valid & ~vector_start);
+  assign hold_off_left = hold_off - 3'(vector_start & (hold_off != 3'd0));
+  assign replaces_pending = ctl_pending_valid & ~start_switch;
 
   always_ff @(posedge clk_core or negedge rst_core_n) begin
     if (!rst_core_n) begin
       hold_off <= '0;
     end else if (switch_now) begin
-      hold_off <= vectors_waiting;
-    end else if (vector_start & (hold_off != 3'd0)) begin
-      hold_off <= hold_off - 3'd1;
+      hold_off <= (replaces_pending & (hold_off_left < vectors_waiting)) ? hold_off_left : vectors_waiting;
+    end else begin
+      hold_off <= hold_off_left;
     end
   end
 
