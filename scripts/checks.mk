@@ -83,6 +83,28 @@ sram-access:
 	if grep -q '^BENCH PASS' $(CHECKS_DIR)/sram-access/run.log; then echo "sram-access: PASS"; \
 	else echo "sram-access: FAIL"; exit 1; fi
 
+# The switch order of one engine at its own ports, on the RTL with the kit's SRAM model: a
+# switch that repeats or replaces a pending one goes live at the symbol start that the replaced
+# one would have switched, and a single switch never reaches a vector accepted before it.
+# ENGINE_ORDER_TAP_PORT names another tap port file to build in place of the design's own.
+ENGINE_ORDER_TAP_PORT ?= rtl/engine/yvec_tap_port.sv
+ENGINE_ORDER_FILES = $(foreach file,$(ENGINE_FILES),$(if $(filter %/yvec_tap_port.sv,$(file)),$(ENGINE_ORDER_TAP_PORT),$(file)))
+
+.PHONY: engine-order
+engine-order:
+	@rm -rf $(CHECKS_DIR)/engine-order
+	@mkdir -p $(CHECKS_DIR)/engine-order
+	@verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --Mdir $(CHECKS_DIR)/engine-order/obj --top-module yvec_engine_tb -j 4 $(SRAM_MODELS) scripts/cell_models.v \
+	  $(ENGINE_ORDER_FILES) tb/yvec_engine_tb.sv > $(CHECKS_DIR)/engine-order/build.log 2>&1 \
+	  || { tail -20 $(CHECKS_DIR)/engine-order/build.log; echo "engine-order: FAIL (no build)"; exit 1; }
+	@$(CHECKS_DIR)/engine-order/obj/Vyvec_engine_tb > $(CHECKS_DIR)/engine-order/run.log 2>&1; \
+	status=$$?; \
+	grep -E '^ERROR' $(CHECKS_DIR)/engine-order/run.log | head -12; \
+	grep -E '^(CASE|BENCH)' $(CHECKS_DIR)/engine-order/run.log; \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(CHECKS_DIR)/engine-order/run.log; then echo "engine-order: PASS"; \
+	else echo "engine-order: FAIL"; exit 1; fi
+
 # The testbench's saturate test on the release 1.2 RTL, which rounds ties up. Its accumulator is
 # kept under tests/release_1_2 and takes the place of the design's own.
 RELEASE_1_2_TOP_FILES = $(foreach file,$(TOP_FILES),$(if $(filter %/yvec_accumulate.sv,$(file)),tests/release_1_2/yvec_accumulate.sv,$(file)))
@@ -147,7 +169,7 @@ pin-diode-layers:
 	  openroad -no_init -no_splash -exit -threads 1 scripts/pin_diode_layers.tcl
 
 # Every check on both levels, in turn, with a count at the end.
-ENGINE_CHECK_GOALS := "sram-access" "bench-on-base" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
+ENGINE_CHECK_GOALS := "sram-access" "engine-order" "bench-on-base" "scan-flush LEVEL=yvec_engine" "reset-xcheck LEVEL=rtl" \
   "reset-xcheck LEVEL=yvec_engine" "correlation LEVEL=yvec_engine" "margin-probe LEVEL=yvec_engine" \
   "antenna-strict LEVEL=yvec_engine" \
   "check-spares LEVEL=yvec_engine" "pin-diode-layers LEVEL=yvec_engine"

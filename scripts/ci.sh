@@ -14,7 +14,8 @@ mkdir -p "$logs"
 (signoff run signoff/yvec_engine.toml --only lock,design,bench,coverage,mutants -j 3 --out build/ci/engine-function \
   > "$logs/engine-function.log" 2>&1; echo $? > "$logs/engine-function.rc") &
 
-(make sram-access > "$logs/sram-access.log" 2>&1; echo $? > "$logs/sram-access.rc") &
+(make sram-access > "$logs/sram-access.log" 2>&1; echo $? > "$logs/sram-access.rc"; \
+  make engine-order > "$logs/engine-order.log" 2>&1; echo $? > "$logs/engine-order.rc") &
 
 # FLOW THROUGH GLOBAL PLACEMENT
 (make ci-flow THREADS="$threads" > "$logs/flow.log" 2>&1; echo $? > "$logs/flow.rc") &
@@ -39,7 +40,7 @@ wait
 
 passed=0
 failed=0
-for check in top-function engine-function sram-access flow views engine-early top-early floorplan reset-paths; do
+for check in top-function engine-function sram-access engine-order flow views engine-early top-early floorplan reset-paths; do
   code=$(cat "$logs/$check.rc" 2>/dev/null || echo missing)
   verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' "$logs/$check.log" 2>/dev/null | tail -1)
   if [ "$code" = "0" ] && ! grep -q '^SIGNOFF \(FAIL\|ERROR\)' "$logs/$check.log"; then

@@ -208,6 +208,8 @@ module yvec_tb;
   longint watched_ps [BANDS] = '{default: 0};
   longint watched_edge [BANDS] = '{default: 0};
   bit watched_ok [BANDS] = '{default: 0};
+  int watched_set [BANDS] = '{default: NONE};  // live set of the watched result, MIXED if not one
+  localparam int MIXED = -2;
   longint switch_done_edge = 0;
 
   // golden cases
@@ -400,7 +402,12 @@ module yvec_tb;
                  item.number, item.first, item.accepted_ps / 1000.0);
       if (next.size() == 1) used_set[band] = next[0].live;
     end
-    if (item.number == watched_vector[band]) watched_ok[band] = next.size() != 0;
+    if (item.number == watched_vector[band]) begin
+      watched_ok[band] = next.size() != 0;
+      watched_set[band] = next.size() != 0 ? next[0].live : MIXED;
+      foreach (next[index])
+        if (next[index].live != watched_set[band]) watched_set[band] = MIXED;
+    end
     trim_events(band);
   endfunction
 
@@ -2654,6 +2661,56 @@ module yvec_tb;
     order_check_live(band);
   endtask
 
+  // A second switch, to the pending set or to another loaded set, is sent after the first one read
+  // DONE, and OWN beats and a symbol start follow it at once. The symbol start waits while the
+  // second switch executes, and it must take the second switch's set.
+  int order_spare [BANDS] = '{4, 5, 6, 7};
+  int order_repeated = 0;
+
+  task automatic order_again(int band, int first_set, int second_set, int own_beats, int delay);
+    int code;
+    int symbol;
+    longint done_edge;
+    string name;
+    name = $sformatf("%s switch to set %0d after set %0d, %0d+1 beats %0d cycles after its reply",
+                     first_set == second_set ? "repeated" : "replacing", second_set, first_set, own_beats, delay);
+    issue(make_request(OP_SWITCH, band, first_set), code);
+    `EXPECT(G_SCENARIO, code == REPLY_QUEUED, $sformatf("switch of band %0d to set %0d answered %0d", band, first_set, code))
+    switch_result = NONE;
+    run_requests();
+    `EXPECT(G_SCENARIO, switch_result == RESULT_OK, $sformatf("switch of band %0d to set %0d ended %0d", band, first_set,
+                                                             switch_result))
+
+    issue(make_request(OP_SWITCH, band, second_set), code);
+    `EXPECT(G_SCENARIO, code == REPLY_QUEUED, $sformatf("switch of band %0d to set %0d answered %0d", band, second_set,
+                                                       code))
+    wait_core(delay);
+    symbol = accepted_count[band] + own_beats;
+    watched_vector[band] = symbol;
+    watched_ok[band] = 0;
+    watched_edge[band] = 0;
+    @(negedge clk_core);
+    for (int index = 0; index < own_beats; index++) push_beat(band, 0, make_samples(DATA_RANDOM), 0);
+    push_beat(band, 1, make_samples(DATA_RANDOM), 0);
+    switch_result = NONE;
+    run_requests();
+    done_edge = switch_done_edge;
+    `EXPECT(G_SCENARIO, switch_result == RESULT_OK, $sformatf("switch of band %0d to set %0d ended %0d", band, second_set,
+                                                             switch_result))
+    drain();
+    order_repeated++;
+    `EXPECT(G_SCENARIO, watched_ok[band] && watched_set[band] == second_set,
+            $sformatf("%s, band %0d: the symbol start accepted after the first switch read DONE did not take set %0d",
+                      name, band, second_set))
+    `EXPECT(G_STATUS, command_states[band] == single_state(second_set, NONE),
+            $sformatf("%s, band %0d: set %0d is not live after the symbol start", name, band, second_set))
+    status_exact(band, status_data(second_set, NONE) | 16'(second_set));
+    $display("NOTE %s, band %0d: result %0d cycles after the second DONE, %0s", name, band,
+             watched_edge[band] - done_edge, watched_set[band] == MIXED ? "no single set fits" :
+             $sformatf("set %0d used", watched_set[band]));
+    watched_vector[band] = -1;
+  endtask
+
   task automatic test_switch_order();
     required |= 1 << G_VECTORS | 1 << G_STATUS | 1 << G_OUTCOME | 1 << G_SCENARIO;
     start_or_restart();
@@ -2689,6 +2746,24 @@ module yvec_tb;
     order_calibrate(0);
     for (int band = 0; band < BANDS; band++)
       for (int waiting = 4; waiting > 0; waiting--) order_stall(band, waiting);
+
+    // repeated and replacing switches, each band ending on its first set
+    for (int band = 0; band < BANDS; band++) load_set(band, order_spare[band], TAPS_RANDOM, 0);
+    run_requests();
+    for (int band = 0; band < BANDS; band++) begin
+      int live;
+      int other;
+      live = order_sets[band][order_live[band]];
+      other = order_sets[band][1 - order_live[band]];
+      order_again(band, other, other, 3, 0);
+      order_again(band, live, order_spare[band], 3, $urandom_range(3));
+      order_again(band, other, live, 2, 1 + $urandom_range(3));
+      order_again(band, order_spare[band], order_spare[band], 1, $urandom_range(2));
+      order_again(band, other, live, 3, 4 + $urandom_range(8));
+      order_live[band] = 0;
+      if (live != order_sets[band][0]) order_live[band] = 1;
+    end
+    $display("NOTE %0d repeated and replacing switch cases", order_repeated);
   endtask
 
   // CORE PULSE
@@ -2834,7 +2909,8 @@ module yvec_tb;
   // simulated time each test may take, in us
   function automatic int test_budget(string name);
     if (name == "") return 0;
-    if (name == "workload" || name == "saturate" || name == "switch_order") return 2_500;
+    if (name == "switch_order") return 3_000;
+    if (name == "workload" || name == "saturate") return 2_500;
     return 1_500;
   endfunction
 
@@ -2878,7 +2954,7 @@ module yvec_tb;
     checks_on = 1;
   end
 
-  // The longest runs take about 1.6 ms of simulated time.
+  // The longest run, switch_order, takes about 2.3 ms of simulated time.
   initial begin
     #1;
     #((test_budget(test_name) + test_budget(then_name)) * 1000.0);
