@@ -319,16 +319,20 @@ by the engine.
 * A switch to set ``s`` makes ``s`` pending, replacing a pending set if there is
   one. A switch to the live set cancels the pending switch.
 * At each vector start the engine checks the vector's ``first`` flag (from
-  ``s_axis_tuser``). The pending set becomes live at the start of the first
-  vector with the flag set that was accepted on ``s_axis`` at or after the
-  ``clk_core`` edge at which the switch executed. That vector and every later
-  vector use the new set, and no set is pending. A vector accepted earlier uses
-  the live set even when it starts after the switch. All 32 reads of a vector
-  use one set.
+  ``s_axis_tuser``). When a switch executes with no set pending, the pending
+  set becomes live at the start of the first vector with the flag set that was
+  accepted on ``s_axis`` at or after the ``clk_core`` edge at which that switch
+  executed. That vector and every later vector use the new set, and no set is
+  pending. A vector accepted earlier uses the live set even when it starts
+  after the switch. All 32 reads of a vector use one set.
+* A switch that replaces a pending switch, or repeats it, takes effect from the
+  first vector with the flag that the replaced one would have switched.
 * A switch or write that executes in a cycle takes effect for vector starts in
   later cycles. A vector with ``s_axis_tuser`` high that is accepted after the
   outcome of its band's switch reads ``DONE`` is switched. One accepted before
   the switch frame reached the node is not. Between the two, either is correct.
+  For a switch that replaces or repeats a pending one, these times are those
+  of the switch that made a set pending when none was.
 * Each band switches at its own next symbol start, so bands can switch one
   symbol apart. ``ENGINE_STATUS`` gives each band's live and pending sets.
 * An address outside the memory (disturber 7, or set 4 to 7 at 5 or 6 lanes)

@@ -173,7 +173,10 @@ in the skid buffer in a register (``vec_in_backlog``). When a switch executes,
 the tap port loads a count (``hold_off``) with that backlog, the offered beat
 and a held vector that does not start in that cycle, and counts it down at each
 vector start. The pending set goes live only at a symbol start after the count
-reaches zero, so it never reaches a vector accepted before the switch.
+reaches zero, so it never reaches a vector accepted before the switch. A switch
+that executes while a set is still pending loads the smaller of the running
+count and its own, so a repeated or replacing switch takes effect from the
+vector that the replaced one would have switched.
 
 SRAM access
 ~~~~~~~~~~~
