@@ -128,7 +128,7 @@ $(ENGINE_DIR)/03_pdn.odb: $(ENGINE_DIR)/stamps/pdn.sha
 	  env $(STAGE_ENV) LEVEL_DIR=$(ENGINE_DIR) $(OPENROAD) flow/engine_pdn.tcl
 
 $(ENGINE_DIR)/stamps/place.sha: $(ENGINE_DIR)/03_pdn.odb FORCE
-	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_place.tcl $(ENGINE_DIR)/03_pdn.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_place.tcl flow/reset_tree.tcl $(ENGINE_DIR)/03_pdn.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/04_place.odb: $(ENGINE_DIR)/stamps/place.sha

@@ -23,6 +23,9 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 source $::env(FLOW_DIR)/spares.tcl
 insert_spares clk_core {} {u_issue. clk_core u_finish. clk_core}
 
+source $::env(FLOW_DIR)/reset_tree.tcl
+build_reset_tree rst_core_n
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 repair_design -slew_margin 20 -max_wire_length $max_wire_length
