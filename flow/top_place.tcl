@@ -121,6 +121,9 @@ set strip_boxes [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + [dict g
   [list [expr {[$die xMax] - [dict get $strips east]}] [$die yMin] [$die xMax] [$die yMax]]]
 insert_spares clk_core $strip_boxes {u_ring_node. clk_ring u_output_merge. clk_core}
 
+source $::env(FLOW_DIR)/fanout_trees.tcl
+build_fanout_trees
+
 # DESIGN REPAIR
 estimate_parasitics -placement
 puts "channel nets held from wire-length repair: [repair_design_by_channel -slew_margin 20]"
