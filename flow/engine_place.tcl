@@ -23,8 +23,8 @@ global_placement -timing_driven -routability_driven -density 0.65 -pad_left 1 -p
 source $::env(FLOW_DIR)/spares.tcl
 insert_spares clk_core {} {u_issue. clk_core u_finish. clk_core}
 
-source $::env(FLOW_DIR)/fanout_trees.tcl
-build_fanout_trees
+source $::env(FLOW_DIR)/reset_tree.tcl
+build_reset_tree [[[ord::get_db_block] findBTerm rst_core_n] getNet]
 
 # DESIGN REPAIR
 estimate_parasitics -placement

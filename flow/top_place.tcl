@@ -121,8 +121,10 @@ set strip_boxes [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + [dict g
   [list [expr {[$die xMax] - [dict get $strips east]}] [$die yMin] [$die xMax] [$die yMax]]]
 insert_spares clk_core $strip_boxes {u_ring_node. clk_ring u_output_merge. clk_core}
 
-source $::env(FLOW_DIR)/fanout_trees.tcl
-build_fanout_trees
+source $::env(FLOW_DIR)/reset_tree.tcl
+foreach {clock tag} {clk_core core clk_ring ring clk_ft ft} {
+  build_reset_tree [spare_reset_root $clock] $tag
+}
 
 # DESIGN REPAIR
 estimate_parasitics -placement
