@@ -294,6 +294,40 @@ module yvec_engine_tb;
     $display("CASE %s %s (at serve: %s)", errors == errors_before ? "PASS" : "FAIL", case_name, view_text);
   endtask
 
+  // A symbol start reaches the backlog at the edge that registers the switch command, so the
+  // switch executes in the next cycle with it counted. It was accepted before the switch
+  // executed and keeps set 1, although it was not yet waiting one cycle earlier.
+  task automatic run_edge_case();
+    int errors_before = errors;
+    int waited = 0;
+    case_name = "single switch to set 6, symbol start entering the backlog as the command is taken";
+    start_clean();
+    @(posedge clk_core);
+    #1;
+    offer(1, 1);
+    @(posedge clk_core);
+    tap_cmd_valid <= 1;
+    tap_cmd_op <= 2'(OP_SWITCH);
+    tap_cmd_set <= 3'd6;
+    tap_cmd_line <= 3'd0;
+    @(posedge clk_core);
+    tap_cmd_valid <= 0;
+    while (!tap_rsp_valid && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (!tap_rsp_valid || tap_rsp_status != 0) fail("the switch got no OK response");
+    @(posedge clk_core);
+    if (serve_view != 4'b0100) fail($sformatf("set-up: the switch executed with backlog %0d, offered %0d, held %0d, not 1, 0, 0",
+                                              serve_view[3:2], serve_view[1], serve_view[0]));
+    drain();
+    check_results(0, 0, "live set 1, pending set 6");
+    check_sets("after the symbol start", "live set 1, pending set 6");
+    cases++;
+    if (errors != errors_before) failed_cases++;
+    $display("CASE %s %s", errors == errors_before ? "PASS" : "FAIL", case_name);
+  endtask
+
   // RUN
   initial begin
     int delays[3] = '{1, 14, 28};
@@ -313,6 +347,7 @@ module yvec_engine_tb;
     run_case(6, 4, delays[1], 1, 1);
     run_case(6, 3, delays[0], 0, 1);
     run_case(6, 2, delays[2], 1, 1);
+    run_edge_case();
 
     if (errors == 0) $display("BENCH PASS (%0d cases)", cases);
     else $display("BENCH FAIL (%0d of %0d cases, %0d errors)", failed_cases, cases, errors);
