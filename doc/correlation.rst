@@ -124,6 +124,77 @@ nets -30.4 ns (wire C 7.1 against 5.5 fF at a median length of 50.4 against
 the clock network +2.6 ns, -50.0 ns in all. With the layer figures now
 matching extraction, what remains is length that the estimate adds.
 
+Which endpoints are compared
+----------------------------
+
+The 200 worst endpoints fall into groups that the estimate treats very
+differently, so the count over the target follows the mix of groups more than
+any single path. On the engine the groups are:
+
+- The 84 tap registers of the multiplier lanes (``u_mult.tap``), loaded from
+  the SRAM outputs. Their slack is set by the macro's clock-to-output and a
+  short wire, and global route reads it within about 20 ps.
+- The arithmetic registers (``u_mult.partial_low``, ``partial_high`` and
+  ``product``, ``scaled``, ``u_accumulate.word_sum``). Their paths run through
+  30 to 45 minimum-size gates, each of which sees the estimate's added length,
+  and global route reads them 450 to 750 ps pessimistic. Every one of them
+  among the 200 is over the target.
+- The control registers of the tap port, within about 100 ps.
+- The recovery checks at the ``RESET_B`` pins, which enter the 200 only when
+  the reset tree is slow. Their difference is the estimate's error summed over
+  the tree's stages.
+
+.. list-table:: The engine's 200 worst endpoints by group, global route minus extraction
+   :header-rows: 1
+
+   * - Run
+     - Tap registers
+     - Arithmetic registers
+     - Control registers
+     - ``RESET_B``
+   * - r21
+     - 84, none over
+     - 84, 83 over
+     - 3, none over
+     - 29, 8 over (from 1.116 ns)
+   * - r22
+     - none
+     - 57, all over
+     - none
+     - 143, 100 over (from 0.724 ns)
+   * - r24
+     - 84, none over
+     - 109, all over
+     - 7, none over
+     - none (from 3.0 ns at placement)
+
+repair_design had built the engine's reset fan-out as chains of up to eleven
+``sg13g2_buf_1`` stages, about 400 buffers for 2,320 loads. In r22 the first
+of them drove 81 fF, the tree took 3.6 ns against r21's 3.1 ns, and the
+recovery checks became the engine's worst endpoints (+0.724 ns). Each of the
+weak stages carries the estimate's added wire, 275 ps over one chain. The
+top's synchronized resets had the same chains, up to thirteen stages and
+4.7 ns from ``u_core_reset_sync`` to a spare flop.
+
+Both levels' placement stages now build their reset trees themselves
+(``flow/reset_tree.tcl``): the engine's ``rst_core_n`` and the top's three
+synchronized resets. Loads are split into groups of at most eight by
+recursive halving, each group gets a buffer at its centre (or at its nearest
+load, where the centre falls on a macro), and the levels use
+``sg13g2_buf_2``, ``sg13g2_buf_4`` and ``sg13g2_buf_8``. The engine's deepest
+load is five stages from the port, and the recovery checks leave the 200
+worst at both levels (worst recovery slack at placement 2.95 ns at the
+engine and 2.78 ns at the top).
+
+At the engine what remains over are the arithmetic registers, whose number
+among the 200 is what the tap and control registers leave. r21's 91
+endpoints over were lower than r24's 109 because 21 slow recovery checks
+within the target took places among the 200. At the top, 74 of r24's 75
+endpoints over are ``m_axis_tdata`` registers behind the output merge's
+select fan-out, which repair_design builds as chains of five or six
+``sg13g2_buf_1`` (r23: 11 of 115 over, mean -151 ps; r24: 74 of 104 over,
+mean -252 ps). On the worst of them the chain accounts for 150 of the 356 ps.
+
 Attempts
 --------
 
@@ -163,6 +234,25 @@ routes come from an incremental repair that a fresh route does not repeat.
      - 59, 746 ps, -177 ps, +148 ps
      - not made: port budgets are 1% of the top's difference
      - no
+   * - 4. Reset trees built from the loads up (full build r24; d33d717 with
+       the r22 flow read 120, 687 ps, -313 ps, +120 ps at the engine, and
+       the top with the r22 flow and the new engine 98, 455 ps, -223 ps,
+       +97 ps)
+     - 109, 707 ps, -276 ps, +37 ps
+     - 75, 356 ps, -170 ps, +92 ps
+     - yes, both levels
+   * - 5. Detours: r24's checkpoint routed again with less derating of Metal2
+       and Metal3 (0.5 and 0.3, then 0.3 and 0.2), against the control
+       (109, 707 ps, -277 ps)
+     - 109, 683 ps, -271 ps and 109, 714 ps, -268 ps
+     - not made
+     - no
+   * - 6. Chains on every wide net: trees for every signal net with more
+       than 32 loads (full build of the engine, commit b308e6b)
+     - 105, 684 ps, -269 ps, +89 ps, with setup at extraction down from
+       +0.708 to +0.097 ns
+     - not made (the build was stopped)
+     - no
 
 - Attempt 1 moves the leg's start to the access point, which lies in the
   same routing cell, so the legs barely shorten. It is kept for its small gain
@@ -173,6 +263,17 @@ routes come from an incremental repair that a fresh route does not repeat.
   optimism that the stage margin must cover. It corrects one constraint for
   an error whose cause is the clock nets' estimate, so the flow does not
   keep it.
+- Attempt 4 was judged on a full build, because the tree changes the netlist
+  from placement on. It takes the recovery checks out of the 200 and lowers
+  the largest difference and the mean, and it leaves more arithmetic
+  registers among the 200 (see above).
+- Attempt 5 leaves every arithmetic register over, so the added length is not
+  a detour around derated layers.
+- Attempt 6 gains four endpoints at the engine and costs 0.6 ns of setup: the
+  victim decode on the path to the tap port's count crosses four trees of two
+  levels each. A tree built by location alone suits nets whose timing is not
+  critical, such as the resets, so the flow keeps the trees for the resets
+  only.
 
 Examined and out of reach with the installed tools:
 
@@ -217,6 +318,12 @@ where the check reads 20. We did not trace that difference.
    * - r21 (attempts 1 and 2, new margins)
      - 91, 752 ps, -257 ps, +28 ps
      - 20, 383 ps, -99 ps, +250 ps
+   * - r22 (release 1.5 RTL)
+     - 157, 759 ps, -323 ps, -144 ps
+     - 13, 264 ps, -147 ps, -2 ps
+   * - r24 (release 1.6 RTL, attempt 4)
+     - 109, 707 ps, -276 ps, +37 ps
+     - 75, 356 ps, -170 ps, +92 ps
 
 Wire RC
 -------
@@ -367,4 +474,12 @@ Open
 
 - Global-route slack misses the 225 ps target at both levels. The cause is
   the estimator's construction on 7.2 um routing cells, which the installed
-  tools do not let us change.
+  tools do not let us change. Every arithmetic register of the engine among
+  the 200 reads more than 225 ps pessimistic.
+- The engine's count of r24 (109) is above r21's 91, and the top's (75) is
+  above r22's 13. Both follow from which groups of endpoints fill the 200
+  (see Which endpoints are compared).
+- The output merge's select fan-out at the top is still built by
+  repair_design as chains of ``sg13g2_buf_1``. A tree built by location would
+  shorten them, and attempt 6 shows what such trees cost on critical data
+  nets, so it was not made for this net alone.

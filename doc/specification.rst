@@ -429,11 +429,12 @@ neither would show the damage. Inside the engine the SRAM pin registers use the
 copy as a synchronous reset. Other registers may use it as an asynchronous
 clear, which is then timed by recovery and removal checks like any data path.
 The copy fans out to all engine registers, so its tree must settle within the
-engine's share of the period. The engine's placement stage builds that tree
-from the loads up: groups of at most eight nearby loads, each driven by a
-buffer at the group's centre, with ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
-``sg13g2_buf_8`` at the three levels. Repair then only splits the long wires
-between the port and the top of the tree.
+engine's share of the period. The placement stage of each level builds its
+reset trees from the loads up (the engine's ``rst_core_n`` and the top's
+three synchronized resets): groups of at most eight nearby loads, each driven
+by a buffer at the group's centre, with ``sg13g2_buf_2``, ``sg13g2_buf_4`` and
+``sg13g2_buf_8`` at the levels. Repair then only splits the long wires between
+the root and the top of the tree.
 
 Scan
 ----

@@ -439,3 +439,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 290,776 cells
+   * - r24
+     - 45853e1 (development, release 1.6)
+     - yvec_engine
+     - sign-off pass; checks 10 of 11 (correlation: 109 over, 707 ps)
+     - +0.708
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 783,792 die; 316,319 cells
+   * - r24
+     - dd99ab1 (development, release 1.6)
+     - yvec_top
+     - sign-off pass; checks 10 of 11 (correlation: 75 over, 356 ps; Metal5 C +5.7%); clock spread 0.229 ns
+     - +0.898
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 3,930,077 die; 285,761 cells
