@@ -616,8 +616,8 @@ Notes on the views:
 - ``make handoff-check`` reads the top's LEF and Liberty views in a fresh
   session, links a wrapper of ``yvec_top`` and compares the port slack of each
   clock with the flat top timed as the sign-off times it, within 100 ps. It
-  passed 42 of 42 comparisons in the release runs r19 and r23 and in the
-  development run r21 of release 1.4.
+  passed 42 of 42 comparisons in the release runs r19, r23 and r25 and in
+  the development run r21 of release 1.4.
 
 Status
 ------
@@ -647,3 +647,14 @@ and the top, ``signoff run --release`` passed at both levels, and so did the
 strict antenna deck and ``make handoff-check`` (42 of 42 comparisons). The
 global-route slack target of the correlation check misses at both levels, as
 listed under Open items in "Yeoville-VEC".
+
+Release 1.6 (commit 0a1e544) is not signed off. Its release run r25 built a
+clean checkout with ``make signoff`` and gave ``SIGNOFF PASS`` for the engine
+and the top, ``signoff run --release`` passed at both levels, and so did the
+strict antenna deck and ``make handoff-check`` (42 of 42 comparisons). The
+correlation check misses its global-route slack target at both levels and,
+at the top, its 5% target for Metal5 capacitance. Against release 1.5 the
+ports, pins, outline and timing budgets are unchanged. A switch that repeats
+or replaces a pending one now takes effect from the vector that the replaced
+one would have switched ("Yeoville-VEC interface", section Tap memory and tap
+sets).

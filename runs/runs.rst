@@ -459,3 +459,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 285,761 cells
+   * - r25
+     - 0a1e544 (release 1.6)
+     - yvec_engine
+     - release run; sign-off pass, --release pass; checks 10 of 11 (correlation: 109 over, 707 ps)
+     - +0.708
+     - 0
+     - +0.066
+     - 0
+     - 0
+     - 783,792 die; 316,319 cells
+   * - r25
+     - 0a1e544 (release 1.6)
+     - yvec_top
+     - release run; sign-off pass, --release pass; handoff-check 42 of 42; checks 10 of 11 (correlation: 75 over, 356 ps; Metal5 C +5.7%); clock spread 0.229 ns
+     - +0.898
+     - 0
+     - +0.081
+     - 0
+     - 0
+     - 3,930,077 die; 285,761 cells
