@@ -55,7 +55,7 @@ CI
 --
 
 ``ci: 10 passed, 0 failed`` on a clean clone of 0a1e544 with an empty HOME
-and THREADS=4 (489 s).
+and THREADS=4 (489 s), and on c2f0bcb, which records r25 (619 s).
 
 Not run or open
 ---------------
