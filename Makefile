@@ -128,7 +128,7 @@ $(ENGINE_DIR)/03_pdn.odb: $(ENGINE_DIR)/stamps/pdn.sha
 	  env $(STAGE_ENV) LEVEL_DIR=$(ENGINE_DIR) $(OPENROAD) flow/engine_pdn.tcl
 
 $(ENGINE_DIR)/stamps/place.sha: $(ENGINE_DIR)/03_pdn.odb FORCE
-	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_place.tcl flow/reset_tree.tcl $(ENGINE_DIR)/03_pdn.odb $(ENGINE_SDC_FILES) \
+	@$(STAMP) $@ $(ENGINE_COMMON) flow/engine_place.tcl flow/reset_tree.tcl flow/fanout_tree.tcl $(ENGINE_DIR)/03_pdn.odb $(ENGINE_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(ENGINE_DIR)/04_place.odb: $(ENGINE_DIR)/stamps/place.sha
@@ -204,7 +204,7 @@ $(TOP_DIR)/03_pdn.odb: $(TOP_DIR)/stamps/pdn.sha
 	  env $(STAGE_ENV) $(TOP_ENGINE) LEVEL_DIR=$(TOP_DIR) $(OPENROAD) flow/top_pdn.tcl
 
 $(TOP_DIR)/stamps/place.sha: $(TOP_DIR)/03_pdn.odb FORCE
-	@$(STAMP) $@ $(TOP_COMMON) flow/top_place.tcl flow/top_procs.tcl flow/reset_tree.tcl $(TOP_DIR)/03_pdn.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
+	@$(STAMP) $@ $(TOP_COMMON) flow/top_place.tcl flow/top_procs.tcl flow/reset_tree.tcl flow/fanout_tree.tcl $(TOP_DIR)/03_pdn.odb $(ENGINE_VIEWS) $(TOP_SDC_FILES) \
 	  -- "$(TOOLS)" "THREADS=$(THREADS)"
 
 $(TOP_DIR)/04_place.odb: $(TOP_DIR)/stamps/place.sha

@@ -24,7 +24,9 @@ source $::env(FLOW_DIR)/spares.tcl
 insert_spares clk_core {} {u_issue. clk_core u_finish. clk_core}
 
 source $::env(FLOW_DIR)/reset_tree.tcl
-build_reset_tree [[[ord::get_db_block] findBTerm rst_core_n] getNet]
+set reset_root [[[ord::get_db_block] findBTerm rst_core_n] getNet]
+build_reset_tree $reset_root
+build_wide_net_trees [list [$reset_root getName]]
 
 # DESIGN REPAIR
 estimate_parasitics -placement

@@ -41,6 +41,18 @@ proc free_site {block master x y} {
     if {abs([$box yMin] - $y) > 40000 || abs([$box xMin] - $x) > 60000} { continue }
     dict lappend busy [$box yMin] [list [$box xMin] [$box xMax]]
   }
+  # The channels' placement blockages and the engines may hold rows too, and no cell may go
+  # there.
+  set blocked {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
   set site [[[lindex [$block getRows] 0] getSite] getWidth]
   set best ""
   set best_distance 0
@@ -55,6 +67,10 @@ proc free_site {block master x y} {
         foreach span [dict get $busy $row_y] {
           if {$spot_x - $site < [lindex $span 1] && $spot_x + $width + $site > [lindex $span 0]} { set free 0; break }
         }
+      }
+      foreach area $blocked {
+        lassign $area x_min y_min x_max y_max
+        if {$spot_x < $x_max && $spot_x + $width > $x_min && $row_y < $y_max && [$box yMax] > $y_min} { set free 0; break }
       }
       if {!$free} { continue }
       set distance [expr {abs($spot_x - $x) + abs($row_y - $y)}]

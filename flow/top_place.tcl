@@ -122,9 +122,13 @@ set strip_boxes [list [list [$die xMin] [$die yMin] [expr {[$die xMin] + [dict g
 insert_spares clk_core $strip_boxes {u_ring_node. clk_ring u_output_merge. clk_core}
 
 source $::env(FLOW_DIR)/reset_tree.tcl
+set reset_roots {}
 foreach {clock tag} {clk_core core clk_ring ring clk_ft ft} {
-  build_reset_tree [spare_reset_root $clock] $tag
+  set reset_root [spare_reset_root $clock]
+  build_reset_tree $reset_root $tag
+  lappend reset_roots [$reset_root getName]
 }
+build_wide_net_trees $reset_roots
 
 # DESIGN REPAIR
 estimate_parasitics -placement
