@@ -658,3 +658,10 @@ ports, pins, outline and timing budgets are unchanged. A switch that repeats
 or replaces a pending one now takes effect from the vector that the replaced
 one would have switched ("Yeoville-VEC interface", section Tap memory and tap
 sets).
+
+Release 1.7 is not signed off. In its development run r27 both levels give
+``SIGNOFF PASS``, the top passes every project check, and the engine misses
+the correlation check's global-route slack target. Against release 1.6 the
+function, ports, pins, outline and timing budgets are unchanged; both levels
+are laid out anew. The release run and ``make handoff-check`` follow the
+release commit and are recorded in "Runs".

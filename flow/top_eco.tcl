@@ -85,7 +85,9 @@ proc free_site {block master x y} {
 
 set eco_buffer sg13g2_buf_2
 set buffer_master [[ord::get_db] findMaster $eco_buffer]
+set diode_master [[ord::get_db] findMaster $cells_antenna]
 set count 0
+set diodes 0
 set round 0
 set markers 0
 
@@ -113,11 +115,24 @@ while {1} {
     lassign [$iterm getAvgXY] found pin_x pin_y
     set target_x [expr {round($driver_x + 2.0 * ($pin_x - $driver_x) / 3.0)}]
     set target_y [expr {round($driver_y + 2.0 * ($pin_y - $driver_y) / 3.0)}]
-    # Where the two-thirds point has no row within reach (over an engine), the buffer goes
-    # beside the gate instead.
+    # Where the two-thirds point has no free site within reach (over an engine or a channel's
+    # placement blockage), a buffer beside the gate would only move the long wire to its own
+    # input, so the gate gets a diode beside it instead.
     set spot [free_site $block $buffer_master $target_x $target_y]
-    if {$spot eq ""} { set spot [free_site $block $buffer_master $pin_x $pin_y] }
-    if {$spot eq ""} { error "no free site for a buffer before $pin_name" }
+    if {$spot eq ""} {
+      set spot [free_site $block $diode_master $pin_x $pin_y]
+      if {$spot eq ""} { error "no free site for a diode beside $pin_name" }
+      lassign $spot spot_x spot_y orient
+      incr diodes
+      set diode [odb::dbInst_create $block $diode_master antenna_eco_diode_$diodes]
+      [$diode findITerm A] connect $net
+      $diode setOrient $orient
+      $diode setLocation $spot_x $spot_y
+      $diode setPlacementStatus PLACED
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "round $round: diode [$diode getName] at [expr {$spot_x / 1000.0}] [expr {$spot_y / 1000.0}] beside $pin_name"
+      continue
+    }
     lassign $spot spot_x spot_y orient
     incr count
     set name antenna_eco_$count
@@ -146,6 +161,7 @@ while {1} {
 # RECORD
 set file [open $level_dir/reports/eco.txt w]
 puts $file "antenna_buffers $count"
+puts $file "antenna_diodes $diodes"
 puts $file "eco_rounds $round"
 puts $file "router_drc_markers $markers"
 puts $file "antenna_nets $violations"

@@ -479,3 +479,43 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 285,761 cells
+   * - r26
+     - e680134 flow, layer figures of r19 and r20 (development, release 1.7)
+     - yvec_engine
+     - final; correlation 108 over, 643 ps, RC within 2.7%; not signed off
+     - +0.684
+     - 0
+     - +0.062
+     - 0
+     - 0
+     - 783,792 die
+   * - r26
+     - e680134 flow, layer figures of r19 and r20 (development, release 1.7)
+     - yvec_top
+     - final; correlation 1 over, 238 ps, Metal5 C +4.1%; not signed off
+     - +1.044
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - 3,930,077 die
+   * - r27
+     - e680134 (development, release 1.7)
+     - yvec_engine
+     - sign-off pass; checks 10 of 11 (correlation: 109 over, 771 ps)
+     - +0.719
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 783,792 die; 319,850 cells
+   * - r27
+     - e680134 and the top's antenna ECO diode (development, release 1.7)
+     - yvec_top
+     - sign-off pass; checks 11 of 11; clock spread 0.308 ns
+     - +0.922
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 3,930,077 die; 286,530 cells
