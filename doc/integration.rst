@@ -616,7 +616,7 @@ Notes on the views:
 - ``make handoff-check`` reads the top's LEF and Liberty views in a fresh
   session, links a wrapper of ``yvec_top`` and compares the port slack of each
   clock with the flat top timed as the sign-off times it, within 100 ps. It
-  passed 42 of 42 comparisons in the release runs r19, r23 and r25 and in
+  passed 42 of 42 comparisons in the release runs r19, r23, r25 and r28 and in
   the development run r21 of release 1.4.
 
 Status
@@ -659,9 +659,10 @@ or replaces a pending one now takes effect from the vector that the replaced
 one would have switched ("Yeoville-VEC interface", section Tap memory and tap
 sets).
 
-Release 1.7 is not signed off. In its development run r27 both levels give
-``SIGNOFF PASS``, the top passes every project check, and the engine misses
-the correlation check's global-route slack target. Against release 1.6 the
-function, ports, pins, outline and timing budgets are unchanged; both levels
-are laid out anew. The release run and ``make handoff-check`` follow the
-release commit and are recorded in "Runs".
+Release 1.7 (commit a8e0075) is not signed off. Its release run r28 built a
+clean checkout with ``make signoff`` and gave ``SIGNOFF PASS`` for the engine
+and the top, ``signoff run --release`` passed at both levels, and so did the
+strict antenna deck and ``make handoff-check`` (42 of 42 comparisons). The
+top passes every project check; the engine misses the correlation check's
+global-route slack target. Against release 1.6 the function, ports, pins,
+outline and timing budgets are unchanged; both levels are laid out anew.

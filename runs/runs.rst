@@ -519,3 +519,23 @@ this folder under the run's name.
      - 0
      - 0
      - 3,930,077 die; 286,530 cells
+   * - r28
+     - a8e0075 (release 1.7)
+     - yvec_engine
+     - release run; sign-off pass, --release pass; checks 10 of 11 (correlation: 109 over, 771 ps)
+     - +0.719
+     - 0
+     - +0.056
+     - 0
+     - 0
+     - 783,792 die; 319,850 cells
+   * - r28
+     - a8e0075 (release 1.7)
+     - yvec_top
+     - release run; sign-off pass, --release pass; handoff-check 42 of 42; checks 11 of 11; clock spread 0.308 ns
+     - +0.922
+     - 0
+     - +0.093
+     - 0
+     - 0
+     - 3,930,077 die; 286,530 cells
