@@ -54,7 +54,8 @@ CI
 --
 
 ``ci: 10 passed, 0 failed`` on a clean clone of e680134 (473 s) and of the
-release commit a8e0075 (470 s), each with an empty HOME and THREADS=4.
+release commit a8e0075 (470 s), and on 0bd06c2, which records r28 (491 s),
+each with an empty HOME and THREADS=4.
 
 Not run or open
 ---------------
