@@ -61,9 +61,9 @@ eight loads as a tree (``flow/fanout_tree.tcl``), after the reset trees:
      - 58 nets, 652 buffers in at most 3 levels, 734 removed
 
 In r24 the worst top endpoint (``m_axis_tdata[119]_reg/D``) crossed seven
-``sg13g2_buf_1`` of the merge's select chain, six of them driving eight
-loads, and the 74 ``m_axis_tdata`` registers over the target averaged 5.8
-``sg13g2_buf_1`` on their paths. The engine's arithmetic paths averaged 1.4
+``sg13g2_buf_1`` of the merge's select chain, five of them driving eight
+loads, and the 75 endpoints over the target averaged 5.8 ``sg13g2_buf_1`` on
+their paths. The engine's arithmetic paths averaged 1.4
 buffers against 31 gates, so the chains were never the engine's cause.
 
 Before r26, the resizer's own pre-placement buffering
